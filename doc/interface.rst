@@ -154,20 +154,20 @@ Resets
 Each reset is synchronized once at the top, asserted at once and released on
 its own clock.
 
-=============  ===============================  ===============================================
-reset          minimum length                   what it does alone
-=============  ===============================  ===============================================
-``rst_n``      16 cycles of ``clk``             Clears every request, burst, fill, waiter,
-                                                prefetch line, predictor history, counter and
-                                                configuration register of both levels. The
-                                                predictor memory keeps its contents. Ring
-                                                stations keep their ring side. A ring access
-                                                that is pending completes after the reset ends.
-``ring_rst_n`` 8 cycles of ``ring_clk``         Clears the ring side of every station: byte
-                                                counters, pending accesses and fetch results.
-                                                Frames on the ring are lost. The core side,
-                                                configuration and counters keep their values.
-=============  ===============================  ===============================================
+==============  ===============================  ===============================================
+reset           minimum length                   what it does alone
+==============  ===============================  ===============================================
+``rst_n``       16 cycles of ``clk``             Clears every request, burst, fill, waiter,
+                                                 prefetch line, predictor history, counter and
+                                                 configuration register of both levels. The
+                                                 predictor memory keeps its contents. Ring
+                                                 stations keep their ring side. A ring access
+                                                 that is pending completes after the reset ends.
+``ring_rst_n``  8 cycles of ``ring_clk``         Clears the ring side of every station: byte
+                                                 counters, pending accesses and fetch results.
+                                                 Frames on the ring are lost. The core side,
+                                                 configuration and counters keep their values.
+==============  ===============================  ===============================================
 
 While ``rst_n`` is low, and until the core side leaves reset, ``trv<p>_req_ready``
 and ``l1_fill_ready`` are 0 and ``trv<p>_rsp_valid`` and ``l1_req_valid`` are

@@ -1,0 +1,711 @@
+Node streamer design plan
+=========================
+
+The node streamer fetches tree nodes for the ray-tracing cores of a GPU shader
+cluster. The GPU has 24 clusters, and each holds four ray-tracing cores and one
+streamer. The streamer takes node requests from the traversal units of the four
+cores, sorts and merges them by child group in four sort slices, fetches each
+group from the L1 as one burst of up to four 64-byte lines, and returns each
+line to every ray that waits for it. A predictor prefetches likely child groups
+into a 64-line buffer, which answers a request without an L1 access.
+
+The block is built in the ASAP7 PDK for a core clock of 1.05 GHz at the slow
+corner (SS, 0.63 V, 100 C). It has two levels. The top level ``nst_top`` holds
+the ports, the prefetch path, both crossbars and the L1 interface. The sort
+slice ``nst_slice`` is hardened once and placed four times, as ``u_slice0`` to
+``u_slice3``. The ports, registers and ordering rules of both levels are given
+in the interface specification, which the testbenches check.
+
+Function
+--------
+
+Request and fill paths
+~~~~~~~~~~~~~~~~~~~~~~
+
+A request is registered at its port and looked up in the prefetch tags. A
+request whose line is valid in the prefetch buffer is answered from the buffer
+and never reaches a slice. A miss is sent by the intake crossbar to the slice
+that bits 1:0 of its group address select. The slice merges it into the window
+entry that holds its group, or inserts a new entry in address order, and writes
+a waiter record for it. The lowest entry pops as a burst, and the issue arbiter
+sends one burst per cycle to the L1.
+
+A demand fill is written to a staging line at the top, and its tag goes to the
+slice that issued the burst. The slice walks the waiter list of that line and
+sends one drain record for each waiter. The return crossbar moves each record,
+with its line read from staging, into the response buffer of its port. A
+prefetch fill is written to the prefetch buffer.
+
+The outcomes where requests meet on one group, line or resource are given in
+the interface specification, section Request path.
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - content
+   * - ``nst_port_in``
+     - request registers at the traversal pins and the miss queue of each port
+   * - ``nst_port_out``
+     - response registers and a two-entry response buffer for each port
+   * - ``nst_pf_tags``
+     - 16 group tags with the state of each line, in flops, with four lookups
+       per cycle, round-robin replacement and the invalidation walk
+   * - ``nst_intake_xbar``
+     - one grant per slice per cycle, round-robin among the ports, the
+       registered stall of each slice and the crossbar register
+   * - ``nst_pf_buffer``
+     - two 64x256 macros side by side as one buffer of 64 lines, one access per
+       cycle with fills first, and a four-entry hit queue for each port
+   * - ``nst_predictor``
+     - one 256x64 macro indexed by a hash of the group address, and the last
+       demand group of each port
+   * - ``nst_issue_arb``
+     - a two-entry burst queue for each slice, the prefetch burst queue, and one
+       burst per cycle to the L1 with demand bursts first
+   * - ``nst_l1_if``
+     - L1 request and fill registers, and the fill router that sends demand
+       fills to staging and prefetch fills to the buffer
+   * - ``nst_return_xbar``
+     - 16 staging lines of 512 bits, a queue of four drain records for each
+       slice with credits back to the slice, and for each port a round-robin
+       choice among the four queues and the prefetch hits
+   * - ``nst_ring_station``
+     - the top's ring station, first on the ring, with the top's registers
+
+Slice units
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - content
+   * - ``nst_sort_window``
+     - ``WINDOW_DEPTH`` entries in flops, each with valid, age flag, group
+       address (40 bits), line mask (4) and one list head (9) for each line,
+       82 bits in all
+   * - ``nst_waiter_alloc``
+     - free lists and registered free counts of both waiter banks, the
+       registered fill-pending flag and the intake stall, placed at the waiter
+       macros' pins
+   * - ``nst_waiter_store``
+     - two 256x64 banks. A record holds port, ray slot, depth, offset and next
+       pointer. Lists are prepended, so a merge is one write
+   * - ``nst_burst_table``
+     - the two-port 128x64, one word per burst slot with the list heads, line
+       mask, first line and length of the popped entry, and a valid bit per
+       slot in flops
+   * - ``nst_fill_drain``
+     - the fill tag queue (16 entries, one per staging line), the list walk and
+       the drain output with its credits
+   * - ``nst_ring_station``
+     - the slice's ring station with its configuration and counters
+
+Every macro sits behind a wrapper (``nst_sram_256x64``, ``nst_sram_128x64_2p``,
+``nst_sram_64x256``), and every clock gate behind ``nst_icg``. Synchronizers
+are behind their own wrapper.
+
+Slice pipeline
+~~~~~~~~~~~~~~
+
+1. The request is captured in the input register at the slice pins.
+2. In the window cycle the group address is broadcast to every entry and
+   compared for equality and order over 40 bits. The request merges into the
+   entry that holds its group or is inserted at its sorted place, with the
+   entries above it shifting up. The lowest entry can pop in the same cycle,
+   with every entry shifting down. The waiter record is written in this cycle.
+3. A popped entry becomes a burst from its lowest to its highest requested
+   line. Its record is written to the burst table and the burst leaves through
+   a registered output.
+4. A fill tag reads the burst record, and the waiter list of its line is walked
+   at one record per cycle. Each record frees its waiter slot and leaves as a
+   drain record while the slice holds a drain credit. The burst slot is freed
+   after the last line of its burst.
+
+Insert, merge and pop must finish in one cycle, because a second cycle would
+reorder back-to-back requests.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 10 20 12
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - level
+   * - waiter banks
+     - ``fakeram_256x64``
+     - 2 per slice
+     - 16.72 x 42.0
+     - slice
+   * - burst table
+     - ``fakeregfile_128x64``
+     - 1 per slice
+     - 8.36 x 33.6
+     - slice
+   * - predictor
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42.0
+     - top
+   * - prefetch buffer
+     - ``fakeram7_64x256``
+     - 2
+     - 33.25 x 46.8
+     - top
+
+The block has 15 macros. Their pins are on M4. Their timing views exist for
+the typical corner only, so they are derated by 10%, and every figure that
+rests on them is an estimate until a characterized view replaces them.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 16 32
+
+   * - level
+     - standard cells
+     - macros
+     - flops
+   * - ``nst_slice``, each
+     - about 62,000
+     - 3
+     - about 7,000
+   * - ``nst_top``, own logic
+     - about 30,000
+     - 3
+     - about 17,000
+   * - whole block
+     - about 278,000
+     - 15
+     - about 45,000
+
+All figures are estimates. The slice's flops are mostly the window (64 entries
+of 82 bits, 5,248 flops). The top's are mostly the staging lines (8,192) and
+the port registers with their response buffers (4,528). The top's cell estimate
+was made for eight staging lines, and the sixteen now planned add 4,096 flops
+and their read selects. Trial synthesis measures both levels, and the figures
+are fixed at RTL freeze.
+
+Window depth
+~~~~~~~~~~~~
+
+``WINDOW_DEPTH`` is the sizing parameter of ``nst_slice``. It is 64, and any
+value from 16 to 80 is accepted after trial synthesis. The depth sets how far
+ahead requests are sorted and merged, not the throughput. Each entry costs
+about 500 cells (its 82 flops, the equality and order compares over 40 bits
+and the shift selects), so the window is about half of the slice and a step of
+16 entries moves the slice by about 8,000 cells. At 80 entries the slice stays
+well inside the 110,000 synthesized cells that one level may have in sign-off.
+The chosen depth is reported in the slice's ``ID`` register.
+
+Throughput and latency
+----------------------
+
+Intake
+~~~~~~
+
+The crossbar grants one request per slice per cycle and each slice takes one,
+so four ports that send to four different slices give four requests per cycle.
+Hits are served from the hit queues beside this path. The workload run reports
+the rate as ``FIGURE intake_per_cycle``, and its goal is at least 3.9.
+
+Fill and staging count
+~~~~~~~~~~~~~~~~~~~~~~
+
+A staging line is held from the fill's acceptance until its last drain record
+enters a response buffer. Drain records reach the port choice without another
+register at the top, so a line with ``w`` waiters is held for about ``4 + w``
+cycles when its slice starts the walk at once. A slice walks one record per
+cycle, so the lines of one burst wait for each other.
+
+The hardest sustained case is a stream of four-line bursts with four waiters on
+every line, spread over the ports and the slices. With one fill per cycle the
+four lines of a burst are held for 8, 11, 14 and 17 cycles. The mean hold is
+12.5 cycles, and at the peak 14 lines are held at once. Eight staging lines
+carry only about 0.67 fill per cycle in this case, and 14 are needed for one
+fill per cycle. The top has 16 staging lines, two more than the peak.
+
+The workload run includes such bursts and reports ``FIGURE fill_per_cycle``
+over lines of one to four waiters, and its goal is at least 0.95.
+
+Latency
+~~~~~~~
+
+The latencies without other traffic are counted through the planned registers.
+Cycle 0 is the cycle in which the request is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - prefetch hit
+     - miss
+   * - 1
+     - port register, tag lookup
+     - port register, tag lookup
+   * - 2
+     - hit queue head, buffer read granted
+     - miss queue head, crossbar grant
+   * - 3
+     - buffer macro read
+     - crossbar register
+   * - 4
+     - read data registered at the macro
+     - slice input register, window cycle
+   * - 5
+     - response buffer, ``rsp_valid`` high
+     - entry pops
+   * - 6
+     -
+     - burst output register, ``burst_valid`` high
+   * - 7
+     -
+     - burst queue, issue arbiter
+   * - 8
+     -
+     - ``l1_req_valid`` high
+
+The hit returns in 5 cycles against the limit of 7, and the burst is issued in
+8 cycles against the limit of 9 (the interface specification, section Latency
+and throughput). The register at the buffer macro's output is there because
+the 512-bit read data crosses the west column. The testbench measures both
+latencies.
+
+Intake stall margin
+~~~~~~~~~~~~~~~~~~~
+
+The window cycle cannot slip, so a request that reaches it must find a waiter
+slot and, unless it merges, a window entry. The slice's stall is registered
+from the next-state counts, and the top registers it once more before the
+crossbar's grant. Suppose that in cycle ``t`` an allocation leaves 3 free slots
+in a bank. The slice's stall register is high in cycle ``t+1`` and the top's in
+cycle ``t+2``. Three more requests can still reach the slice: the one in its
+input register, the one in the crossbar register and the one granted in cycle
+``t+1``. They take the last three slots. A threshold of 4 free slots is
+therefore the least that loses no write, and the window entries use the same
+threshold for the same reason. Revision B raises the waiter threshold to 8
+while a fill for the slice is pending (see `Revision B`_).
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+``clk`` runs at 1.05 GHz and ``ring_clk`` at 200 MHz, asynchronous to it. The
+block has two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - conditions
+   * - ``func``
+     - 0.952 ns
+     - 5 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1
+
+Configuration and counters live in the ``clk`` domain. Each ring station
+moves a register access across with a four-phase request and acknowledge
+through two-stage synchronizers. These are the only crossings between the
+clocks.
+
+A clock gate near each slice's clock root stops the slice when it has no
+request, burst, fill or ring access. Finer gates on the window entries, the
+staging lines and the response registers follow their valid bits. These gates
+meet the idle power limit. The station's ``clk`` side sits above the root gate,
+and the gate opens while a ring access is pending, so a ring access completes
+in an idle slice. The test enable of every gate is driven by ``scan_en``.
+
+Resets
+~~~~~~
+
+Every flop has a synchronous reset, except the reset synchronizers, because no
+ASAP7 scan flop has an asynchronous reset. Each reset is synchronized once at
+the top, asserted at once and released on its own clock. The released core
+reset reaches every slice through the same number of register stages, so all
+slices leave reset in the same cycle. In test mode the resets come straight
+from the pins.
+
+A synchronous reset acts only on a running clock. The synchronized core reset
+therefore forces every functional clock gate open, because a slice whose root
+gate is closed, or was left closed by the power-up state, would otherwise keep
+its old configuration and counters. The minimum core reset of 16 cycles covers
+the synchronizer, the stages to the slices, the cycle in which the forced
+enable passes the gate's latch and the clearing edge, with margin. The reset
+lengths and what each reset does alone are given in the interface
+specification, section Resets.
+
+Scan
+~~~~
+
+Scan insertion replaces every flop but the synchronizers with a scan flop.
+Chains never mix the two clocks, each slice has its own chains, and every chain
+end is a top port. A chain holds fewer than 1,000 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - level
+     - ``clk`` chains
+     - ``ring_clk`` chains
+     - flops per ``clk`` chain (estimate)
+   * - ``nst_slice``, each
+     - 15
+     - 1
+     - about 470, or 560 at depth 80
+   * - ``nst_top``, own logic
+     - 25
+     - 1
+     - about 680
+
+The top's chains are the longest and set the shift time. They stay about a
+third below the limit, which leaves room for growth at trial synthesis. Chain
+numbering is given in the interface specification, section Clocks, resets and
+test.
+
+Floorplan
+---------
+
+Arrangement
+~~~~~~~~~~~
+
+.. code-block:: text
+
+                          north
+    +------+----------------+---+----------------+
+    |      |    u_slice2    |   |    u_slice3    |
+    |      |      (NW)      | c |      (NE)      |
+    | west +----------------+---+----------------+
+    | col- |            channel c                |
+    | umn  +----------------+---+----------------+
+    |      |    u_slice0    | c |    u_slice1    |
+    |      |      (SW)      |   |      (SE)      |
+    |      +----------------+---+----------------+
+    |      |  south band: fill bus, L1 registers,|
+    |      |  issue arbiter, predictor           |
+    +------+-------------------------------------+
+      west: traversal pins    east: L1 pins
+      south: ring, clocks, resets, scan
+
+The top's own region is an L. The west column runs from the south edge to the
+north edge and holds the traversal port registers and response buffers beside
+their pins, the return crossbar, the staging lines, the prefetch tags, the
+intake crossbar and the two prefetch buffer macros near the corner of the L.
+The south band holds the L1 registers, the fill router, the issue arbiter and
+the predictor macro. The 512-bit fill bus runs once along the band, from the L1
+registers at its east end to the staging in the column.
+
+The four slices form a 2 by 2 array in the north-east, all in R0, with channels
+of 12 um. Every slice pin is on the slice's south edge. The south slices face
+the band and the north slices face the middle channel. Requests, drain records
+and fill tags run along the band and the middle channel between the column and
+the slices. Macros stand with their pin edge toward the logic that they serve,
+with halos kept free of cells. In each slice the window is placed as one block
+in the middle, and the macros stand along the south edge with the allocator at
+the waiter macros' pins.
+
+Layers
+~~~~~~
+
+The slices route on M1 to M6 and bring their supply out on M6. The top routes
+on M1 to M7. Over the slices only M7 is free, and it is vertical, so east-west
+wiring of the top runs in the band and the channels. North-south wiring to the
+north slices runs on M7 over the south slices.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle about 1.25 times as tall as it is wide. Its first
+estimate follows from the slice area and from what the column and the band
+must carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - derivation
+   * - slice cells
+     - 62,000 cells at a mean of 0.09 um2 gives 5,580 um2
+   * - slice macros
+     - two 256x64 and one 128x64 give 1,685 um2
+   * - slice
+     - 7,265 um2 at 58% utilization gives 12,500 um2, taken as 100 x 126 um
+   * - slice array
+     - two slices and a 12 um channel each way give 212 x 264 um
+   * - west column
+     - the 33.25 um prefetch macro and its halos give 38 um
+   * - south band
+     - about 1,040 east-west wires on M4 and M6, at 60% of their tracks,
+       give 48 um
+   * - die
+     - 250 x 312 um, a ratio of 1.25
+
+The mean cell area assumes a netlist of about one flop in nine at 0.36 um2 and
+small gates of about 0.055 um2 otherwise. Each 0.01 um2 more in the mean adds
+about 8.5% to the slice area. The column and the band are sized by the macros
+and the wires rather than by their cells, so at the top's estimated size they
+are filled below 60%. Trial synthesis gives the cell areas and the track
+counts, and the outline, the column's width, the band's height and the slices'
+aspect ratio are fixed from them at RTL freeze.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 15 35
+
+   * - edge
+     - ports
+     - pins
+     - tracks used
+   * - west
+     - traversal ports
+     - 2,408
+     - about 21% of M4 and M6 over 312 um
+   * - east
+     - L1 ports
+     - 582
+     - about 33% of M4 and M6 beside the band
+   * - south
+     - ring, clocks, resets, scan
+     - 204
+     - below 5% of M5 and M7
+   * - slice south
+     - all slice ports
+     - 225
+     - about 11% of M5 over 100 um
+
+The L1 pins are kept beside the band, because east-edge pins beside the slices
+could reach the band only on M7.
+
+Power grid and IR drop
+----------------------
+
+The static drop is within 2.5% on each rail for the whole block. The drops of
+the two levels add, because the slices' current flows through the top's grid,
+so the limit is shared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - level
+     - share
+     - path
+   * - ``nst_top``
+     - 1.5%
+     - from the M7 straps, fed where the chip's M8 straps cross them, to the
+       slices' M6 supply pins and the top's own cells
+   * - ``nst_slice``
+     - 1.0%
+     - from the M6 supply pins to the slice's cells and macros
+
+The top takes the larger share because it carries the current of all four
+slices as well as its own. The chip's M8 straps are taken to cross the top's
+M7 straps every 20 um.
+
+For the IR analysis each 256x64 or 128x64 macro counts 4 mW and each 64x256
+counts 7 mW. A slice's macros count 12 mW, the top's own 18 mW and the whole
+block's 66 mW. Cell power comes from the power analysis at the workload run's
+activity.
+
+Timing budgets
+--------------
+
+Clock and corners
+~~~~~~~~~~~~~~~~~
+
+The core clock period is 0.952 ns at the slow corner, with 30 ps of setup
+uncertainty, 8 ps of hold uncertainty and 5% OCV. The core-clock skew is within
+120 ps across every register and macro clock pin of both levels. The top's
+tree is balanced to the slices' insertion delay, which the slice views give,
+and flat timing across both levels measures the skew.
+
+Ports of the top
+~~~~~~~~~~~~~~~~
+
+Inside the block a port path gets the period less the uncertainty and the
+external delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - ports
+     - external delay
+     - left inside
+   * - traversal
+     - 380 ps
+     - 952 - 30 - 380, about 540 ps
+   * - L1 request and fill
+     - 475 ps
+     - 952 - 30 - 475, about 445 ps
+   * - ring
+     - 2.25 ns
+     - 5,000 - 30 - 2,250, about 2.7 ns
+
+The port registers sit beside their pins in the column and the band, so the
+traversal and L1 paths need only a short wire and a little handshake logic
+inside the block.
+
+Between the levels
+~~~~~~~~~~~~~~~~~~
+
+Every slice output leaves from a register. For most slice ports the top's part
+of the path is 40% of the period (381 ps), which leaves about 540 ps inside the
+slice. The stall and the drain outputs are used by the top without another
+register. The stall runs to the crossbar in the west column, and the drain
+record goes straight to the port choice there and selects its staging line.
+For these outputs the top gets 70% of the period (666 ps), which leaves the
+slice about 255 ps from its register to the pin.
+The slice's ring ports get 40% of the ring period on each side.
+
+Window loop
+~~~~~~~~~~~
+
+The window cycle is estimated at about 850 ps with SLVT cells on its path and
+1,260 ps in RVT. It closes only with low-Vt cells, so the slice's Vt mix is
+measured against the limit of 35% SLVT cells at the first placement.
+
+Revision B
+----------
+
+After netlist freeze the slice's intake stall is changed. Revision A stalls
+when either waiter bank has fewer than 4 free slots. Revision B also stalls
+when either bank has fewer than 8 free slots while a fill for the slice is
+pending, so fills never wait on waiter allocation. This removes a rare
+livelock. Both revisions are delivered, because the change is taken only for a
+later stepping.
+
+The change lies in ``nst_waiter_alloc``, at the waiter macros' pins, on the
+stall path back to the top's intake. Revision A is built for it:
+
+* the bank free counts and the fill-pending flag are registered beside the
+  macro pins from the start, so the change needs no new flop,
+* a group of about 60 spare cells (inverters, two-input gates, AOI and OAI
+  cells and two scan flops) is placed next to the allocator, about three times
+  the logic that the change needs,
+* the stall path keeps at least 15% of the period (143 ps) as slack after
+  placement.
+
+The floorplan, the clock tree and the placement are frozen, except that at
+most 300 cells may be added or moved in each slice. A flop that the change
+adds joins an existing clock leaf and scan chain. The change is one script on
+the routed slice database, and its netlist is proved equivalent to the changed
+RTL. The frozen RTL and scripts stay as they are, so revision A is rebuilt
+unchanged, and the RTL change is a patch applied to a copy. All four slice
+instances and the top are signed off again for revision B.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The message
+protocol (sorted pop, merges, fill to waiter delivery, staging release and
+prefetch lines in flight) is model-checked in Murphi before the slice RTL is
+written, at the smallest size at which requests collide. One model covers the
+messages between the units and checks ownership of staging lines and burst
+slots, data, order and deadlock. A second model follows the slice pipeline
+cycle by cycle, with the stalls and bypasses stated here, in both revisions.
+The models are run by ``make model`` outside CI, and each must finish within
+five minutes.
+
+The slice testbench covers the window and the allocator. The top testbench is
+self-checking, written from the interface specification by an author other
+than the RTL's, and checks every response against a reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - run
+     - bench
+     - case
+   * - ``test=stall``
+     - slice
+     - one request per cycle into the waiter and window thresholds, with no
+       failed allocation
+   * - ``test=bank_drain``
+     - slice
+     - a long list draining from one bank under full intake, in both revisions
+   * - ``test=age``
+     - slice
+     - endless traffic below a high group, which must pop within the age bound
+   * - ``test=workload``
+     - top
+     - sustained traffic with four-line bursts of four waiters per line. It
+       prints both figures and gives the activity for power
+   * - ``test=backpressure``
+     - top
+     - four slices draining to one port while the core holds ``rsp_ready`` low
+   * - ``test=prefetch``
+     - top
+     - four ports hitting one prefetched line in a cycle, then four lines
+   * - ``test=invalidate``
+     - top
+     - node data rebuilt in place with prefetches in flight, then
+       ``PF_INVALIDATE``
+   * - ``test=reset_core``
+     - top
+     - core reset in mid-traffic while the L1 model still holds fills, which
+       are dropped and counted
+   * - ``test=reset_both``
+     - top
+     - both resets together, including a slice that was idle with its gate
+       closed
+   * - ``test=ring_idle``
+     - top
+     - reads and writes of every slice's registers with no traffic
+   * - ``test=idle``
+     - top
+     - no requests with the ring clock running, for the idle power figure
+   * - ``test=coupled``
+     - top
+     - cores that turn each response into a request and keep taking
+       responses while blocked, with no deadlock
+
+Each reset is also tested alone, in mid-traffic and at its minimum length,
+with an access in the first cycle after it ends, and in every cycle of a ring
+access between the clocks. Every counterexample found by a model becomes a
+test. The netlists run the testbench from random start states. A scan shift
+simulation passes a pattern through every chain, and a short four-state
+simulation shows that no control output is unknown after reset.
+
+Sign-off
+--------
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for
+``nst_slice`` and ``nst_top`` and, for revision B, for each level again with
+the same limits and a table of what is frozen. The limits files are locked and
+are never relaxed. Every timing exception carries a written reason.
+
+The project's own scripts cover the scan shift simulation, the four-state
+simulation, flat timing across both levels and the targets that the command
+does not measure, such as the SLVT share, the idle power ratio, the channel
+widths and the outline ratio. A target that is not met yet stands in the
+pending list with its figure. The block is signed off when one run from a clean
+checkout passes at every level, for both revisions, and those scripts pass.
