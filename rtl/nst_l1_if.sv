@@ -1,0 +1,141 @@
+module nst_l1_if (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  output logic             l1_req_valid,
+  input  logic             l1_req_ready,
+  output logic [41:0]      l1_req_addr,
+  output logic [1:0]       l1_req_len,
+  output logic [9:0]       l1_req_tag,
+  input  logic             l1_fill_valid,
+  output logic             l1_fill_ready,
+  input  logic [511:0]     l1_fill_data,
+  input  logic [11:0]      l1_fill_tag,
+
+  input  logic             issue_valid,
+  input  logic [41:0]      issue_addr,
+  input  logic [1:0]       issue_len,
+  input  logic [9:0]       issue_tag,
+  output logic             issue_space,
+  output logic             burst_sent,
+  output logic             prefetch_sent,
+
+  input  logic             stage_available,
+  input  logic             stage_spare,
+  input  logic [3:0]       stage_index,
+  output logic             stage_write,
+  output logic [511:0]     fill_data,
+  output logic             fill_accepted,
+
+  output logic             prefetch_fill_valid,
+  output logic [5:0]       prefetch_fill_index,
+
+  output logic [3:0]       slice_fill_valid,
+  output logic [3:0][6:0]  slice_fill_slot,
+  output logic [3:0][1:0]  slice_fill_line,
+  output logic [3:0][3:0]  slice_fill_stage
+);
+
+  logic        request_free;
+  logic        skid_valid;
+  logic [53:0] skid_request;
+  logic [53:0] out_request;
+  logic        fill_ready_q;
+  logic        fill_valid_q;
+  logic [11:0] fill_tag_q;
+  logic        fill_load;
+  logic        fill_clk;
+
+  // request output register with a one-entry skid; ready reaches no other logic
+  assign request_free = !l1_req_valid | l1_req_ready;
+  assign issue_space = !skid_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l1_req_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (request_free) begin
+        l1_req_valid <= skid_valid | issue_valid;
+      end
+      skid_valid <= !request_free & (skid_valid | issue_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_free & (skid_valid | issue_valid)) begin
+      out_request <= skid_valid ? skid_request : {issue_addr, issue_len, issue_tag};
+    end
+    if (!request_free & !skid_valid & issue_valid) begin
+      skid_request <= {issue_addr, issue_len, issue_tag};
+    end
+  end
+
+  assign l1_req_addr = out_request[53:12];
+  assign l1_req_len = out_request[11:10];
+  assign l1_req_tag = out_request[9:0];
+  assign burst_sent = l1_req_valid & l1_req_ready;
+  assign prefetch_sent = burst_sent & l1_req_tag[9];
+
+  // fill input register; ready holds a staging line back for the fill in flight
+  assign fill_accepted = l1_fill_valid & fill_ready_q;
+  assign fill_load = fill_accepted | !rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_ready_q <= 1'b0;
+      fill_valid_q <= 1'b0;
+    end else begin
+      fill_ready_q <= stage_spare | (stage_available & !fill_accepted);
+      fill_valid_q <= fill_accepted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_accepted) begin
+      fill_tag_q <= l1_fill_tag;
+    end
+  end
+
+  nst_icg u_fill_icg (
+    .clk         (clk),
+    .enable      (fill_load),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_data <= l1_fill_data;
+  end
+
+  assign l1_fill_ready = fill_ready_q;
+
+  // fill router: tag bit 9 sends prefetch fills to the buffer
+  assign stage_write = fill_valid_q & !fill_tag_q[11];
+  assign prefetch_fill_valid = fill_valid_q & fill_tag_q[11];
+  assign prefetch_fill_index = fill_tag_q[5:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_fill_valid <= '0;
+    end else begin
+      for (int slice = 0; slice < 4; slice++) begin
+        slice_fill_valid[slice] <= stage_write & (fill_tag_q[10:9] == slice[1:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      if (stage_write & (fill_tag_q[10:9] == slice[1:0])) begin
+        slice_fill_slot[slice] <= fill_tag_q[8:2];
+        slice_fill_line[slice] <= fill_tag_q[1:0];
+        slice_fill_stage[slice] <= stage_index;
+      end
+    end
+  end
+
+  skid_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(issue_valid & skid_valid));
+
+endmodule
