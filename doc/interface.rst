@@ -223,7 +223,7 @@ either order.
 Sort slice
 ~~~~~~~~~~
 
-Each slice keeps up to ``WINDOW_DEPTH`` (64) entries sorted by group address,
+Each slice keeps up to ``WINDOW_DEPTH`` (53) entries sorted by group address,
 lowest first. Each entry holds a group address, a line mask and one waiter list
 head for each line. In one cycle a slice can take one request and pop one
 entry.

@@ -202,13 +202,26 @@ are fixed at RTL freeze.
 Window depth
 ~~~~~~~~~~~~
 
-``WINDOW_DEPTH`` is the sizing parameter of ``nst_slice``. It is 64, and any
-value from 16 to 80 is accepted after trial synthesis. The depth sets how far
-ahead requests are sorted and merged, not the throughput. Each entry costs
-about 500 cells (its 82 flops, the equality and order compares over 40 bits
-and the shift selects), so the window is about half of the slice and a step of
-16 entries moves the slice by about 8,000 cells. At 80 entries the slice stays
-well inside the 110,000 synthesized cells that one level may have in sign-off.
+``WINDOW_DEPTH`` is the sizing parameter of ``nst_slice``, accepted from 16 to
+80. The depth sets how far ahead requests are sorted and merged, not the
+throughput. The first synthesis of the slice at the slow corner gave the
+following counts, with scan-ready flops and registers kept.
+
+=============  ==========  ============
+depth          cells       SLVT share
+=============  ==========  ============
+48             56,790      14.8%
+52             61,488      14.0%
+53             62,442      13.9%
+54             63,269      17.2%
+56             64,473      16.6%
+64             67,808      15.3%
+=============  ==========  ============
+
+Each entry costs about 690 cells. A depth of 53 comes nearest the estimate of
+62,000 cells per slice, so ``WINDOW_DEPTH`` is 53. At 80 entries the slice
+would stay well inside the 110,000 synthesized cells that one level may have in
+sign-off.
 The chosen depth is reported in the slice's ``ID`` register.
 
 Throughput and latency

@@ -1,5 +1,5 @@
 module nst_sort_window #(
-  parameter int WINDOW_DEPTH = 64
+  parameter int WINDOW_DEPTH = 53
 ) (
   input  logic        clk,
   input  logic        rst_n,
