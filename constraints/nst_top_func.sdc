@@ -1,0 +1,101 @@
+# clocks
+create_clock -name clk -period 952 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# test inputs
+# scan_en is low in functional operation, so every scan flop takes its D input
+set_case_analysis 0 [get_ports scan_en]
+# test_mode is low in functional operation, so every reset comes through its synchronizer
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 20 [get_ports {l1_req_valid l1_req_addr l1_req_len l1_req_tag l1_fill_ready}]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# the memories have a typical view only, so their own delays get twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# traversal ports
+set traversal_inputs [get_ports {trv*_req_valid trv*_req_data trv*_rsp_ready}]
+set traversal_outputs [get_ports {trv*_req_ready trv*_rsp_valid trv*_rsp_data trv*_rsp_slot trv*_rsp_depth trv*_rsp_offset}]
+set_input_delay {*}$core -max 380 $traversal_inputs
+set_input_delay {*}$core -min 0 $traversal_inputs
+set_output_delay {*}$core -max 380 $traversal_outputs
+set_output_delay {*}$core -min 0 $traversal_outputs
+
+# L1 ports
+set l1_inputs [get_ports {l1_req_ready l1_fill_valid l1_fill_data l1_fill_tag}]
+set l1_outputs [get_ports {l1_req_valid l1_req_addr l1_req_len l1_req_tag l1_fill_ready}]
+set_input_delay {*}$core -max 475 $l1_inputs
+set_input_delay {*}$core -min 0 $l1_inputs
+set_output_delay {*}$core -max 475 $l1_outputs
+set_output_delay {*}$core -min 0 $l1_outputs
+
+# ring ports
+set ring_inputs [get_ports {ring_in_valid ring_in_data}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data}]
+set_input_delay {*}$ring -max 2250 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 2250 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# scan ports
+# chains carry no functional data, and the slice chains run straight from these pins to the slice pins, so the
+# ports keep 20% of the period outside the top and leave the slice its own half (chains 15, 31, 47, 63 and 89
+# run on ring_clk)
+set ring_chains {15 31 47 63 89}
+set core_scan_in {}
+set core_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set chain 0} {$chain < 90} {incr chain} {
+    if {$chain in $ring_chains} {
+        lappend ring_scan_in "scan_in\[$chain\]"
+        lappend ring_scan_out "scan_out\[$chain\]"
+    } else {
+        lappend core_scan_in "scan_in\[$chain\]"
+        lappend core_scan_out "scan_out\[$chain\]"
+    }
+}
+set_input_delay {*}$core -max 190 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 190 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring -max 1000 [get_ports $ring_scan_in]
+set_input_delay {*}$ring -min 0 [get_ports $ring_scan_in]
+set_output_delay {*}$ring -max 1000 [get_ports $ring_scan_out]
+set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
+
+# resets
+# rst_n is asserted asynchronously and reaches only its synchronizer, so it gets a bound of one clk period
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 952
+# release is synchronized, so rst_n has no hold check
+set_false_path -hold -from [get_ports rst_n]
+# ring_rst_n reaches only its synchronizer on ring_clk, so it gets a bound of one ring_clk period
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 5000
+# release is synchronized, so ring_rst_n has no hold check
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# ring station crossings
+# the request and the held address and data leave the ring side on one edge, and the request takes two clk
+# edges to pass its synchronizer, so a bound of one clk period keeps the data ahead of it
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 952
+# the acknowledge and the read result leave the clk side on one edge, so they get one ring_clk period
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 5000
+# the clocks are asynchronous, so a hold check between them has no meaning
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# the same holds in the other direction
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
