@@ -1,0 +1,49 @@
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set build_root [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+
+proc stage_dir {stage} {
+  global build_root level
+  set dir [file join $build_root $level $stage]
+  file mkdir $dir
+  return $dir
+}
+
+proc require_file {path} {
+  if {![file exists $path]} { error "missing input: $path" }
+  return $path
+}
+
+proc read_libraries {{corners {slow fast}}} {
+  global macro_lefs macro_libs
+  read_kit_lefs $macro_lefs
+  read_corners $macro_libs $corners
+}
+
+proc read_constraints {} {
+  global sdc_file
+  read_sdc [require_file $sdc_file]
+  set_kit_rc
+}
+
+proc load_netlist {} {
+  global level
+  read_libraries
+  read_verilog [require_file [file join [stage_dir synth] synth.v]]
+  link_design $level
+  read_constraints
+}
+
+proc load_stage {stage {corners {slow fast}}} {
+  global level
+  read_libraries $corners
+  read_db [require_file [file join [stage_dir $stage] $level.odb]]
+  read_constraints
+}
+
+proc save_stage {stage} {
+  global level
+  set dir [stage_dir $stage]
+  write_db [file join $dir $level.odb]
+  write_def [file join $dir $level.def]
+  write_verilog [file join $dir $level.v]
+}
