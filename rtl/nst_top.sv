@@ -209,16 +209,27 @@ module nst_top (
   );
 
   // the slices register their reset once more, so the top takes two stages to leave reset with them
-  always_ff @(posedge clk) begin
-    top_rst_pipe <= {top_rst_pipe[0], core_rst_n};
-    slice_rst_n <= {4{core_rst_n}};
+  // these stages belong to the reset synchronizers: they assert with the pin, so every port drops at the next edge
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      top_rst_pipe <= 2'b00;
+      slice_rst_n <= 4'b0000;
+    end else begin
+      top_rst_pipe <= {top_rst_pipe[0], 1'b1};
+      slice_rst_n <= 4'b1111;
+    end
   end
 
-  assign top_rst_n = top_rst_pipe[1];
+  assign top_rst_n = test_mode ? core_rst_n : top_rst_pipe[1];
 
-  always_ff @(posedge ring_clk) begin
-    station_ring_rst_pipe <= {station_ring_rst_pipe[0], ring_rst_sync_n};
-    slice_ring_rst_n <= {4{ring_rst_sync_n}};
+  always_ff @(posedge ring_clk or negedge ring_rst_sync_n) begin
+    if (!ring_rst_sync_n) begin
+      station_ring_rst_pipe <= 2'b00;
+      slice_ring_rst_n <= 4'b0000;
+    end else begin
+      station_ring_rst_pipe <= {station_ring_rst_pipe[0], 1'b1};
+      slice_ring_rst_n <= 4'b1111;
+    end
   end
 
   // traversal pins
