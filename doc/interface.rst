@@ -108,10 +108,12 @@ tag bits    content
 not depend on ``l1_fill_valid`` or the tag.
 
 A core reset clears every outstanding burst. The L1 side of the link must be
-reset with the core. A fill that still arrives for a demand burst slot that is
-not valid is accepted, dropped and counted (``FILLS_DROPPED`` of that slice),
-and no response is made from it. A fill for a slot that was reused after the
-reset cannot be told from a new one, which is why the L1 side must be reset.
+reset with the core, and must have dropped every fill that it still owes
+before ``l1_fill_ready`` first rises after the reset. A fill for a demand
+burst slot that is not valid is accepted, dropped and counted
+(``FILLS_DROPPED`` of that slice), and no response is made from it. This
+catches an old fill only until its slot is reused, because a fill for a reused
+slot cannot be told from a new one.
 
 Ring ports
 ~~~~~~~~~~
@@ -271,8 +273,8 @@ epoch, if any entry still has its age flag set, the slice starts an age drain:
 intake stalls until every flagged entry has popped. Then, and at the end of an
 epoch with no flagged entry, every valid entry gets its age flag set. New
 entries start with the flag clear. An entry therefore pops within two epochs,
-plus the pops needed to empty the window, of its insertion. Pop order stays
-lowest address first.
+plus the pops needed to empty the window, of its insertion, counting its own
+pop. Pop order stays lowest address first.
 
 Fill and drain
 ~~~~~~~~~~~~~~
@@ -332,7 +334,9 @@ every demand burst. A prefetch fill makes its line valid.
 
 Writing 1 to ``PF_INVALIDATE`` invalidates every group and marks every line in
 flight to be discarded. Discarded fills are accepted and dropped. The register
-reads 1 until the last discarded fill has arrived. Software must invalidate
+reads 1 until the last discarded fill has arrived. A line to be discarded
+still counts as in flight, so its group entry is not replaced before its fill
+has arrived. Software must invalidate
 after node data in memory changes and before the next ray-tracing pass, while
 no requests are outstanding. Requests accepted while the invalidation runs may
 be answered with old data.
