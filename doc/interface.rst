@@ -171,9 +171,9 @@ reset           minimum length                   what it does alone
                                                  configuration and counters keep their values.
 ==============  ===============================  ===============================================
 
-While ``rst_n`` is low, and until the core side leaves reset, ``trv<p>_req_ready``
-and ``l1_fill_ready`` are 0 and ``trv<p>_rsp_valid`` and ``l1_req_valid`` are
-0. ``trv<p>_req_ready`` rises within 8 cycles of ``clk`` after ``rst_n`` rises.
+From the first rising edge of ``clk`` after ``rst_n`` falls, and until the core
+side leaves reset, ``trv<p>_req_ready`` and ``l1_fill_ready`` are 0 and
+``trv<p>_rsp_valid`` and ``l1_req_valid`` are 0. ``trv<p>_req_ready`` rises within 8 cycles of ``clk`` after ``rst_n`` rises.
 Every slice leaves reset in the same cycle as the top. The synchronized core
 reset opens every functional clock gate, so a slice whose clock was stopped is
 reset too. While ``ring_rst_n`` is low, and for 4 cycles of ``ring_clk`` after it
@@ -272,9 +272,10 @@ entry therefore carries an age flag. The slice counts pops in epochs of
 epoch, if any entry still has its age flag set, the slice starts an age drain:
 intake stalls until every flagged entry has popped. Then, and at the end of an
 epoch with no flagged entry, every valid entry gets its age flag set. New
-entries start with the flag clear. An entry therefore pops within two epochs,
-plus the pops needed to empty the window, of its insertion, counting its own
-pop. Pop order stays lowest address first.
+entries start with the flag clear. An entry that arrives just before an age
+drain stays unflagged through it, so an entry pops within
+2 x (``AGE_EPOCH`` + 1) + 2 x ``WINDOW_DEPTH`` + 3 pops of its insertion,
+counting its own pop. Pop order stays lowest address first.
 
 Fill and drain
 ~~~~~~~~~~~~~~
