@@ -1,12 +1,24 @@
+# the top's synthesis times the slice with ideal clocks, so it takes the view of the placed slice
+SLICE_VIEW = $(wildcard build/nst_slice/abstract/ideal/nst_slice_SS.lib)
+
 include tools/tools.mk
 
 LEVELS := nst_slice nst_top
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
+KLAYOUT ?= klayout
+# the top's layout takes views of the slice from this stage (clock or route)
+SLICE_VIEW_STAGE ?= route
 flow_lib := $(sort $(wildcard flow/lib/*.tcl))
-slice_views := build/nst_slice/abstract/nst_slice.lef $(foreach process,SS TT FF,build/nst_slice/abstract/nst_slice_$(process).lib)
+slice_views := build/nst_slice/abstract/nst_slice.lef build/nst_slice/abstract/insertion_SS.txt $(foreach process,SS TT FF,build/nst_slice/abstract/nst_slice_$(process).lib)
+kit_gds := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
+kit_lefs := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+macro_lefs_nst_slice := $(foreach macro,fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+macro_lefs_nst_top := $(foreach macro,fakeram7_64x256 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) build/nst_slice/abstract/nst_slice.lef
+block_gds_nst_slice :=
+block_gds_nst_top := build/nst_slice/final/nst_slice.gds
 
-.PHONY: all synth slice top place clock check-floorplan early model bench ci signoff images clean-flow
+.PHONY: all synth slice top place clock groute route gds check-floorplan check-route early model bench ci signoff images clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -16,6 +28,9 @@ slice: build/nst_slice/place/done build/nst_slice/abstract/done
 top: build/nst_top/place/done
 place: slice top
 clock: build/nst_slice/clock/done build/nst_top/clock/done
+groute: build/nst_slice/groute/done build/nst_top/groute/done
+route: build/nst_slice/route/done build/nst_top/route/done
+gds: build/nst_slice/final/nst_slice.gds build/nst_top/final/nst_top.gds
 
 # stage inputs
 # a stage reruns when the digest of its inputs changes, not their dates
@@ -24,7 +39,9 @@ inputs_pdn = build/$(1)/floorplan/$(1).odb $(flow_lib) flow/$(1)/setup.tcl flow/
 inputs_gplace = build/$(1)/pdn/$(1).odb constraints/$(1)_func.sdc $(flow_lib) flow/$(1)/setup.tcl flow/$(1)/place.tcl
 inputs_place = build/$(1)/gplace/$(1).odb constraints/$(1)_func.sdc $(flow_lib) flow/$(1)/setup.tcl flow/$(1)/place.tcl
 inputs_clock = build/$(1)/place/$(1).odb constraints/$(1)_func.sdc $(flow_lib) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
-inputs_abstract = build/$(1)/place/$(1).odb constraints/$(1)_func.sdc $(flow_lib) flow/$(1)/setup.tcl flow/$(1)/abstract.tcl
+inputs_groute = build/$(1)/clock/$(1).odb constraints/$(1)_func.sdc $(flow_lib) flow/$(1)/setup.tcl flow/$(1)/route.tcl
+inputs_route = build/$(1)/groute/$(1).odb constraints/$(1)_func.sdc $(flow_lib) flow/$(1)/setup.tcl flow/$(1)/route.tcl
+inputs_abstract = build/$(1)/$(SLICE_VIEW_STAGE)/$(1).odb build/$(1)/place/$(1).odb constraints/$(1)_func.sdc $(flow_lib) flow/$(1)/setup.tcl flow/$(1)/abstract.tcl
 
 define stage_digest
 build/$(1)/$(2)/inputs.sha256: $(3) FORCE
@@ -38,7 +55,9 @@ $(foreach level,$(LEVELS),$(eval $(call stage_digest,$(level),pdn,build/$(level)
 $(foreach level,$(LEVELS),$(eval $(call stage_digest,$(level),gplace,build/$(level)/pdn/done)))
 $(foreach level,$(LEVELS),$(eval $(call stage_digest,$(level),place,build/$(level)/gplace/done)))
 $(foreach level,$(LEVELS),$(eval $(call stage_digest,$(level),clock,build/$(level)/place/done)))
-$(eval $(call stage_digest,nst_slice,abstract,build/nst_slice/place/done))
+$(foreach level,$(LEVELS),$(eval $(call stage_digest,$(level),groute,build/$(level)/clock/done)))
+$(foreach level,$(LEVELS),$(eval $(call stage_digest,$(level),route,build/$(level)/groute/done)))
+$(eval $(call stage_digest,nst_slice,abstract,build/nst_slice/place/done build/nst_slice/$(SLICE_VIEW_STAGE)/done))
 
 # stages
 build/%/floorplan/done: build/%/floorplan/inputs.sha256
@@ -63,11 +82,34 @@ build/%/clock/done: build/%/clock/inputs.sha256
 	@cat $(@D)/summary.txt
 	touch $@
 
+build/%/groute/done: build/%/groute/inputs.sha256
+	ROUTE_STEP=global /usr/bin/time -v -o $(@D)/time.txt $(PNR_RUN) flow/$*/route.tcl > $(@D)/run.log 2>&1 || { tail -40 $(@D)/run.log; exit 1; }
+	python3 scripts/congestion_map.py $(@D)/congestion.rpt > $(@D)/congestion_map.txt
+	@cat $(@D)/overflow.txt $(@D)/summary.txt
+	touch $@
+
+build/%/route/done: build/%/route/inputs.sha256
+	ROUTE_STEP=detail /usr/bin/time -v -o $(@D)/time.txt $(PNR_RUN) flow/$*/route.tcl > $(@D)/run.log 2>&1 || { tail -40 $(@D)/run.log; exit 1; }
+	@cat $(@D)/unrouted.txt | head -1; cat $(@D)/summary.txt
+	touch $@
+
+# layout with the drawn cells, the memories having none
+define merge_gds
+build/$(1)/final/$(1).gds: build/$(1)/route/done $(block_gds_$(1))
+	$$(KLAYOUT) -zz -rd in_def=build/$(1)/final/$(1).def -rd top=$(1) -rd tech=$$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd lefs="$$(kit_lefs) $$(macro_lefs_$(1))" -rd gds="$$(kit_gds) $(block_gds_$(1))" -rd allow_empty='fake.*' \
+	  -rd out=$$@ -r scripts/merge_gds.py > build/$(1)/final/merge.log 2>&1 || { tail -20 build/$(1)/final/merge.log; exit 1; }
+	@tail -1 build/$(1)/final/merge.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call merge_gds,$(level))))
+
 # slice views for the top, one corner a session
 build/nst_slice/abstract/done: build/nst_slice/abstract/inputs.sha256
-	CORNER=slow $(PNR_RUN) flow/nst_slice/abstract.tcl > $(@D)/slow.log 2>&1 || { tail -40 $(@D)/slow.log; exit 1; }
-	CORNER=typical $(PNR_RUN) flow/nst_slice/abstract.tcl > $(@D)/typical.log 2>&1 || { tail -40 $(@D)/typical.log; exit 1; }
-	CORNER=fast $(PNR_RUN) flow/nst_slice/abstract.tcl > $(@D)/fast.log 2>&1 || { tail -40 $(@D)/fast.log; exit 1; }
+	for corner in slow typical fast; do \
+	  CORNER=$$corner VIEW_STAGE=$(SLICE_VIEW_STAGE) $(PNR_RUN) flow/nst_slice/abstract.tcl > $(@D)/$$corner.log 2>&1 || { tail -40 $(@D)/$$corner.log; exit 1; }; \
+	done
+	CORNER=ideal $(PNR_RUN) flow/nst_slice/abstract.tcl > $(@D)/ideal.log 2>&1 || { tail -40 $(@D)/ideal.log; exit 1; }
+	@cat $(@D)/insertion_SS.txt
 	touch $@
 
 $(slice_views): build/nst_slice/abstract/done ;
@@ -89,6 +131,21 @@ check-floorplan: build/nst_slice/place/done build/nst_top/place/done
 	  echo "$$name: rejected as it should be"; \
 	done
 
+# the routed levels against the router's and timer's reports, and once against a bad copy
+check-route: build/nst_slice/route/done
+	status=0; for level in $(LEVELS); do \
+	  if test -f build/$$level/route/done; then python3 scripts/check_route.py $$level || status=1; \
+	  else echo "FAIL $$level: not routed"; status=1; fi; \
+	done; \
+	rm -rf build/check/route_bad; mkdir -p build/check/route_bad; \
+	cp build/nst_slice/route/summary.txt build/nst_slice/route/unrouted.txt build/nst_slice/route/drc.rpt build/check/route_bad/; \
+	printf 'violation type: Short\n\tsrcs: net_a net_b\n' >> build/check/route_bad/drc.rpt; \
+	sed -i 's/^setup slow: wns [-0-9.]* ps/setup slow: wns -5.0 ps/' build/check/route_bad/summary.txt; \
+	if python3 scripts/check_route.py nst_slice --dir build/check/route_bad --pending /dev/null > build/check/route_bad.log; then \
+	  echo "check-route: a bad route passed"; status=1; \
+	else echo "check-route: the bad route was rejected as it should be"; fi; \
+	exit $$status
+
 early: build/nst_slice/place/done build/nst_top/place/done
 	$(SIGNOFF) run signoff/nst_slice.toml --early build/nst_slice/place/nst_slice.def
 	$(SIGNOFF) run signoff/nst_top.toml --early build/nst_top/place/nst_top.def
@@ -104,7 +161,7 @@ bench:
 # and the top is synthesized in a make of its own, after the slice views exist
 ci:
 	@passed=0; failed=0; \
-	for target in bench slice top early check-floorplan; do \
+	for target in bench slice top early check-floorplan route check-route gds; do \
 	  if $(MAKE) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
@@ -114,14 +171,18 @@ signoff:
 	$(SIGNOFF) run signoff/nst_slice.toml
 	$(SIGNOFF) run signoff/nst_top.toml
 
-# pictures of the placed levels
+# pictures of the placed levels, and of the routed ones from their GDS
 images: build/nst_slice/place/done build/nst_top/place/done
 	mkdir -p doc/images
 	for level in $(LEVELS); do \
 	  LEVEL=$$level STAGE=place IMAGE=doc/images/$${level}_placed.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > build/$$level/place/image.log 2>&1 || { tail -20 build/$$level/place/image.log; exit 1; }; \
 	  convert doc/images/$${level}_placed.png -colors 16 doc/images/$${level}_placed.png; \
+	  test -f build/$$level/final/$$level.gds || continue; \
+	  $(KLAYOUT) -zz -rd gds=build/$$level/final/$$level.gds -rd out=doc/images/$${level}_routed.png -r scripts/layout_image.py \
+	    > build/$$level/final/image.log 2>&1 || { tail -20 build/$$level/final/image.log; exit 1; }; \
+	  convert doc/images/$${level}_routed.png -colors 16 doc/images/$${level}_routed.png; \
 	done
 
 clean-flow:
-	rm -rf $(foreach level,$(LEVELS),$(foreach stage,floorplan pdn gplace place clock,build/$(level)/$(stage))) build/nst_slice/abstract build/check
+	rm -rf $(foreach level,$(LEVELS),$(foreach stage,floorplan pdn gplace place clock groute route final,build/$(level)/$(stage))) build/nst_slice/abstract build/check

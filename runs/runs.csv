@@ -7,3 +7,19 @@ run,level,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_ar
 6,nst_top,synthesized against the slice view of run 2,clock,-0.138,-25.106,-0.033,-,-,14299.4,105345.5,85.7,11.8,first_placement.rst
 7,nst_top,59073 cells after the top RTL change,place,0.020,0.000,0.002,-,-,12798.5,105345.5,84.3,12.6,first_placement.rst
 8,nst_top,59073 cells after the top RTL change,clock,-0.073,-6.742,-0.027,-,-,14407.1,105345.5,85.8,10.6,first_placement.rst
+9,nst_slice,test enables on scan_en; window fenced at 64 %,clock,0.002,0.000,0.001,-,-,9693.3,17415.5,65.8,13.9,clock_and_routing.rst
+10,nst_slice,as run 9,groute,-0.296,-736.151,-,17234,-,9693.3,17415.5,65.8,13.9,clock_and_routing.rst
+11,nst_slice,window against the north edge at 62 %; core at 54 %,groute,-,-,-,24312,-,9760.7,18646.9,61.8,13.8,clock_and_routing.rst
+12,nst_slice,window at 50 %; core at 54 %,groute,-,-,-,20101,-,9595.9,18646.9,60.9,8.6,clock_and_routing.rst
+13,nst_slice,no window fence; core at 54 %,groute,-,-,-,0,-,9582.9,18646.9,60.9,8.0,clock_and_routing.rst
+14,nst_slice,no window fence; core at 58 %,groute,0.048,0.000,0.006,0,-,9556.2,17415.5,65.0,9.1,clock_and_routing.rst
+15,nst_slice,as run 14,route,0.066,0.000,0.007,0,0,9556.2,17415.5,65.0,9.1,clock_and_routing.rst
+16,nst_top,gate copies; slice views from the clocked slice,clock,0.003,0.000,0.005,-,-,13510.6,105345.5,85.0,16.3,clock_and_routing.rst
+17,nst_top,gate copies; slice views from the routed slice,clock,-0.017,-0.046,0.003,-,-,13675.6,105345.5,85.1,9.4,clock_and_routing.rst
+18,nst_top,as run 17,groute,-,-,-,272028,-,13675.6,105345.5,85.1,9.4,clock_and_routing.rst
+19,nst_top,column 60 um; slice channels 11.8 um,groute,-0.025,-0.286,0.001,4871,-,14273.7,127312.9,70.9,11.0,clock_and_routing.rst
+20,nst_top,as run 19 with 30 um between the buffer halves,groute,-0.042,-0.243,0.006,515,-,14112.1,127312.9,70.8,10.3,clock_and_routing.rst
+21,nst_top,as run 20 with placement density 0.45,groute,-0.012,-0.088,0.005,1511,-,14862.2,124570.5,71.3,14.5,clock_and_routing.rst
+22,nst_top,as run 20 on new netlists (slice 59963 cells),groute,-0.002,-0.002,0.007,412,-,14096.9,124570.5,70.8,10.2,clock_and_routing.rst
+23,nst_slice,59963 cells after the window RTL change,route,0.020,0.000,0.008,0,0,9252.5,16909.3,65.2,7.4,clock_and_routing.rst
+24,nst_top,as run 22 with the views of run 23,route,0.000,0.000,0.005,412,0,14285.1,124570.5,70.9,11.7,clock_and_routing.rst

@@ -267,7 +267,7 @@ proc chain_successors {net out_port} {
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && [[$term getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} { lappend pending [$out getNet] }
         }
@@ -339,7 +339,7 @@ while {[llength $pending]} {
     if {![$term isInputSignal]} continue
     incr fanout
     set inst [$term getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
       }
@@ -348,6 +348,44 @@ while {[llength $pending]} {
   set worst [expr {max($worst, $fanout)}]
 }
 verdict "scan enable tree" [expr {$worst <= $check_scan_fanout_max}] "largest fanout $worst, at most $check_scan_fanout_max"
+
+# test enables
+# every scan flop and clock gate must see scan_en through buffers and an even
+# number of inverters, or the registers behind a gate that is tied low stop in shift
+set reached [dict create]
+set pending [list [list [[$block findBTerm $scan_enable] getNet] 0]]
+while {[llength $pending]} {
+  set pending [lassign $pending current]
+  lassign $current net inverted
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set next [expr {[regexp {^(INV|CKINV)} $master] ? !$inverted : $inverted}]
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [list [$out getNet] $next] }
+      }
+    } elseif {[[$term getMTerm] getName] eq "SE" && !$inverted} {
+      dict set reached $inst 1
+    }
+  }
+}
+set gates 0
+set loose_gates {}
+set loose_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    incr gates
+    if {![dict exists $reached $inst]} { lappend loose_gates [$inst getName] }
+  } elseif {[string match SDF* $master] && ![dict exists $reached $inst]} {
+    incr loose_flops
+  }
+}
+verdict "clock gate test enables" [expr {$gates > 0 && [llength $loose_gates] == 0}] \
+  "$gates gates, [llength $loose_gates] not on $scan_enable [lrange $loose_gates 0 4]"
+verdict "scan flop test enables" [expr {$loose_flops == 0}] "$loose_flops scan flops not on $scan_enable"
 
 if {$failures} {
   puts "FAIL $level: $failures checks failed"

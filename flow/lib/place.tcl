@@ -4,13 +4,14 @@ proc set_flow_dont_use {} {
 }
 
 proc global_step {} {
-  global placement_density scan_domains sync_first_patterns scan_max_length
+  global placement_density scan_domains sync_first_patterns scan_max_length scan_enable
   load_stage pdn
   set_flow_dont_use
 
   # first pass for the scan order
   global_placement -skip_io -density $placement_density
   stitch_scan_chains $scan_domains $sync_first_patterns $scan_max_length
+  connect_clock_gate_enables $scan_enable
 
   constrain_pins
   place_pins_by_placement
@@ -59,7 +60,7 @@ proc report_scan_enable_tree {} {
       if {![$term isInputSignal]} continue
       incr fanout
       set inst [$term getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         incr buffers
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }

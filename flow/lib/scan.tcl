@@ -94,7 +94,7 @@ proc flop_loads {net {depth 0}} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] || [string match DFF* $master]} {
       if {[[$term getMTerm] getName] eq "D"} { lappend found $inst }
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal]} { lappend found {*}[flop_loads [$out getNet] [expr {$depth + 1}]] }
       }
@@ -113,7 +113,7 @@ proc flop_driver {inst} {
     if {$driver eq ""} { return "" }
     set master [[$driver getMaster] getName]
     if {[string match SDF* $master] || [string match DFF* $master]} { return $driver }
-    if {![regexp {^(BUF|INV|HB)} $master]} { return "" }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return "" }
     set net [[$driver findITerm A] getNet]
   }
   return ""
@@ -231,6 +231,10 @@ proc stitch_scan_chains {domains sync_patterns max_length} {
     set chains [keep_synchronizers_together $chains $first_stages]
     set index $first_chain
     foreach chain $chains {
+      # a first stage whose second stage was not found moves to the chain's start
+      if {[lindex $chain end] in $first_stages} {
+        set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+      }
       if {[llength $chain] > $max_length} { error "scan: chain $index holds [llength $chain] flops" }
       if {[lindex $chain end] in $first_stages} { error "scan: chain $index ends on a synchronizer" }
       set previous [port_net "scan_in\[$index\]"]
@@ -248,4 +252,44 @@ proc stitch_scan_chains {domains sync_patterns max_length} {
   if {[dict size $by_clock]} { error "scan: flops on clocks with no chain: [dict keys $by_clock]" }
   foreach line $report { puts "scan: chain [lindex $line 0] on [lindex $line 1], [lindex $line 2] flops" }
   return $report
+}
+
+proc is_clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+# synthesis ties the test enable of its own clock gates low, and the tie cell
+# goes once nothing else reads it
+proc connect_clock_gate_enables {scan_enable} {
+  set enable_net [port_net $scan_enable]
+  set moved 0
+  set kept 0
+  set ties_removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_clock_gate $inst]} continue
+    set term [$inst findITerm SE]
+    set old_net [$term getNet]
+    if {$old_net eq $enable_net} {
+      incr kept
+      continue
+    }
+    $term disconnect
+    $term connect $enable_net
+    incr moved
+    if {$old_net eq "NULL"} continue
+    set readers 0
+    set driver ""
+    foreach other [$old_net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] } else { incr readers }
+    }
+    if {$readers == 0 && [llength [$old_net getBTerms]] == 0} {
+      if {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        incr ties_removed
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+  puts "scan: $moved clock gate test enables moved to $scan_enable, $kept already on it, $ties_removed tie cells removed"
+  return $moved
 }

@@ -23,6 +23,8 @@ proc read_constraints {} {
   global sdc_file
   read_sdc [require_file $sdc_file]
   set_kit_rc
+  set clocked [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  if {!$clocked && [llength [info procs ideal_clock_adjust]]} { ideal_clock_adjust }
 }
 
 proc load_netlist {} {
@@ -40,10 +42,34 @@ proc load_stage {stage {corners {slow fast}}} {
   read_constraints
 }
 
+# cells made by odb scripts come without supply pins joined
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
 proc save_stage {stage} {
   global level
+  connect_supplies
   set dir [stage_dir $stage]
   write_db [file join $dir $level.odb]
   write_def [file join $dir $level.def]
   write_verilog [file join $dir $level.v]
+}
+
+# routed stages are extracted, the others estimated
+proc stage_parasitics {stage} {
+  global platform_dir level
+  if {$stage in {route final}} {
+    # the timer sees extracted wires only once they come back through SPEF
+    set spef [file join [stage_dir $stage] $level.spef]
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    write_spef $spef
+    read_spef $spef
+  } elseif {$stage eq "groute"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }

@@ -48,18 +48,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # scan flops
 swap_scan_flops $scan_enable $scan_keep_patterns
 
-# window block
-set window_area [cells_area_matching $window_pattern]
-set window_floor [expr {$core_bottom + $bank_height + $macro_halo + 8.0}]
-set window_side [expr {sqrt($window_area / $window_density)}]
-set window_width [expr {min($window_side * 1.1, $core_width - 16.0)}]
-set window_height [expr {$window_area / $window_density / $window_width}]
-set window_x0 [expr {$centre - $window_width / 2}]
-set window_top [expr {$core_bottom + $core_height - 6.0}]
-set window_y0 [expr {max($window_floor, ($window_floor + $window_top - $window_height) / 2)}]
-if {$window_y0 + $window_height > $window_top} { error "window region does not fit above the macros" }
-fence_cells window $window_pattern [list $window_x0 $window_y0 [expr {$window_x0 + $window_width}] [expr {$window_y0 + $window_height}]]
-
 # pins
 set pins [ports_matching {*}]
 check_edge_pins south $core_width [llength $pins] $pin_layers_vertical

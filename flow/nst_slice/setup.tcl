@@ -1,6 +1,6 @@
 set level nst_slice
 set flow_lib [file join [file dirname [file normalize [info script]]] .. lib]
-foreach part {kit stage floorplan scan report place abstract clock} {
+foreach part {kit stage floorplan scan report place abstract clock route} {
   source [file join $flow_lib $part.tcl]
 }
 
@@ -21,8 +21,6 @@ set macro_halo 2.0
 set bank_channel 20.0
 set table_channel 12.0
 
-set window_pattern {^u_window[./]}
-set window_density 0.64
 set signal_layers M2-M6
 set pin_layers_vertical {M5}
 set pin_layers_horizontal {M4}
@@ -62,3 +60,15 @@ set check_pin_room 8.0
 set check_top_layer M6
 set check_supply_pin_layer M6
 set check_scan_fanout_max 64
+
+# clock gate copies
+# the root gate stays one cell, so the slice has no copies
+set clone_gate_min_sinks 0
+set clone_gate_cluster 64
+
+# routing
+# M1 carries the cells' own pins, and signal wires start on M2
+set clock_layers M4-M6
+set layer_adjustment 0.25
+set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set overflow_max 0

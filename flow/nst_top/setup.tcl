@@ -1,6 +1,6 @@
 set level nst_top
 set flow_lib [file join [file dirname [file normalize [info script]]] .. lib]
-foreach part {kit stage floorplan scan report place abstract clock} {
+foreach part {kit stage floorplan scan report place abstract clock route} {
   source [file join $flow_lib $part.tcl]
 }
 
@@ -24,12 +24,12 @@ set target_utilization 0.60
 set aspect_ratio 1.25
 set core_margin 1.08
 set macro_halo 2.0
-set slice_channel 10.0
+set slice_channel 11.8
 # slices in ring order: south-west, south-east, north-east, north-west of the array
 set slice_places {u_slice0 {0 0} u_slice1 {1 0} u_slice2 {1 1} u_slice3 {0 1}}
-set buffer_channel 12.0
+set buffer_channel 30.0
 set predictor_gap 20.0
-set column_min 24.0
+set column_min 60.0
 set bus_share 0.5
 set signal_layers M2-M7
 set pin_layers_vertical {M5}
@@ -84,3 +84,35 @@ set check_top_layer M7
 set check_supply_pin_layer M7
 set check_scan_fanout_max 64
 set check_channel_max 12.0
+
+# clock gate copies
+set clone_gate_min_sinks 96
+set clone_gate_cluster 64
+
+# slice insertion delay
+# the slice views count the slice's own tree into every clock arc, so with
+# ideal clocks the slice pins are taken that much early, as the tree will
+# clock them
+set insertion_file [require_file [file join $slice_views insertion_SS.txt]]
+set handle [open $insertion_file]
+lassign [read $handle] clock_name slice_insertion_low slice_insertion_high slice_insertion_mean
+close $handle
+set block_insertion [dict create $slice_master [list $slice_insertion_low $slice_insertion_high]]
+
+proc ideal_clock_pins {} {
+  get_pins -quiet {u_slice*/clk}
+}
+
+proc ideal_clock_adjust {} {
+  global slice_insertion_mean
+  set_clock_latency [expr {-$slice_insertion_mean}] [ideal_clock_pins]
+}
+
+# routing
+# M1 carries the cells' own pins, and signal wires start on M2
+set clock_layers M4-M7
+set layer_adjustment 0.25
+set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+# the first routes leave a few hundred gcell edges over capacity above the
+# prefetch buffer halves, which detailed routing clears (run 22)
+set overflow_max 2500
