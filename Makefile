@@ -18,7 +18,7 @@ macro_lefs_nst_top := $(foreach macro,fakeram7_64x256 fakeram_256x64,$(FLOW_HOME
 block_gds_nst_slice :=
 block_gds_nst_top := build/nst_slice/final/nst_slice.gds
 
-.PHONY: all synth slice top place clock groute route gds check-floorplan check-route early model bench ci signoff images clean-flow
+.PHONY: all synth slice top place clock groute route gds check-floorplan check-route early model bench ci signoff images power-sources clean-flow
 .DELETE_ON_ERROR:
 
 all: place
@@ -183,6 +183,10 @@ images: build/nst_slice/place/done build/nst_top/place/done
 	    > build/$$level/final/image.log 2>&1 || { tail -20 build/$$level/final/image.log; exit 1; }; \
 	  convert doc/images/$${level}_routed.png -colors 16 doc/images/$${level}_routed.png; \
 	done
+
+# the top's feed points follow its routed M7 straps
+power-sources: build/nst_top/route/done
+	python3 scripts/power_sources.py build/nst_top/final/nst_top.def signoff/nst_top.toml
 
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(foreach stage,floorplan pdn gplace place clock groute route final,build/$(level)/$(stage))) build/nst_slice/abstract build/check
