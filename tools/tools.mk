@@ -40,3 +40,10 @@ build/%/synth/synth.v: build/%/synth/inputs.sha256
 	@rm -f $@
 	/usr/bin/time -v -o $(@D)/time.txt $(SYNTH) tools/synth.tcl $* $(@D) constraints/$*_func.sdc $(@D)/files.f $(SYNTH_OPTIONS_$*) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/counts.txt
+
+# every tool that the flow calls must be installed
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed" >&2; exit 1; }; \
+	done
