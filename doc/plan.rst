@@ -431,14 +431,22 @@ The south band holds the L1 registers, the fill router, the issue arbiter and
 the predictor macro. The 512-bit fill bus runs once along the band, from the L1
 registers at its east end to the staging in the column.
 
-The four slices form a 2 by 2 array in the north-east, all in R0, with channels
-of 12 um. Every slice pin is on the slice's south edge. The south slices face
-the band and the north slices face the middle channel. Requests, drain records
-and fill tags run along the band and the middle channel between the column and
-the slices. Macros stand with their pin edge toward the logic that they serve,
-with halos kept free of cells. In each slice the window is placed as one block
-in the middle, and the macros stand along the south edge with the allocator at
-the waiter macros' pins.
+The four slices form a 2 by 2 array in the north-east, all in R0, with
+channels of 11.8 um. Every slice pin is on the slice's south edge. The south
+slices face the band and the north slices face the middle channel. Requests,
+drain records and fill tags run along the band and the middle channel between
+the column and the slices. Macros stand with their pin edge toward the logic
+that they serve, with halos of 2 um kept free of cells. In each slice the two
+waiter macros stand on the south edge and face each other across a 20 um
+channel that holds the allocator and the drain, and the burst table faces the
+second bank across 12 um.
+
+The window array is not fenced. A fence at 64% density around the window in
+the middle of the slice overflowed global routing by 17,234 along its south
+edge, where every net between the window and the logic at the macros crosses,
+and moving the fence or lowering its density only moved the band. Without the
+fence the placer keeps the window in the middle, routing has no overflow and
+the window loop has 59 ps of slack after routing.
 
 Layers
 ~~~~~~
@@ -478,12 +486,34 @@ must carry.
      - 250 x 312 um, a ratio of 1.25
 
 The mean cell area assumes a netlist of about one flop in nine at 0.36 um2 and
-small gates of about 0.055 um2 otherwise. Each 0.01 um2 more in the mean adds
-about 8.5% to the slice area. The column and the band are sized by the macros
-and the wires rather than by their cells, so at the top's estimated size they
-are filled below 60%. Trial synthesis gives the cell areas and the track
-counts, and the outline, the column's width, the band's height and the slices'
-aspect ratio are fixed from them at RTL freeze.
+small gates of about 0.055 um2 otherwise. The column and the band are sized by
+the macros and the wires rather than by their cells.
+
+The outline as placed and routed follows from trial synthesis and the first
+global routes, as recorded in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - slice
+     - 119.88 x 145.80 um, 59,963 cells, 58% at the floorplan
+   * - west column
+     - 60 um. At 33 um the top's global route overflowed by 272,028, because
+       the staging lines, response buffers and their 2,048 response wires
+       share it with the 2,408 traversal pins
+   * - prefetch buffer halves
+     - 30 um apart, for the fill bus and the read data between them
+   * - slice channels
+     - 11.8 um
+   * - die
+     - 317.736 x 396.900 um, a ratio of 1.249
+   * - top's own utilization
+     - about a third of the own area in cells and macros. The column is sized
+       by its wires,
+       not by its cells, so the specification's 60% is not met
 
 Pins
 ~~~~

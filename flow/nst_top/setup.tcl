@@ -26,7 +26,7 @@ set core_margin 1.08
 set macro_halo 2.0
 set slice_channel 11.8
 # slices in ring order: south-west, south-east, north-east, north-west of the array
-set slice_places {u_slice0 {0 0} u_slice1 {1 0} u_slice2 {1 1} u_slice3 {0 1}}
+set slice_places {u_slice0 {0 0} u_slice1 {1 0} u_slice2 {0 1} u_slice3 {1 1}}
 set buffer_channel 30.0
 set predictor_gap 20.0
 set column_min 60.0
