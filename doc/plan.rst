@@ -512,8 +512,7 @@ global routes, as recorded in the run records.
      - 317.736 x 396.900 um, a ratio of 1.249
    * - top's own utilization
      - about a third of the own area in cells and macros. The column is sized
-       by its wires,
-       not by its cells, so the specification's 60% is not met
+       by its wires, not by its cells, so the specification's 60% is not met
 
 Pins
 ~~~~
