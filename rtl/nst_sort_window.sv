@@ -124,9 +124,12 @@ module nst_sort_window #(
   // inserted entry, broadcast to every position
   logic [43:0] new_heads;
 
+  // heads are written through constant part-selects only. A write at a variable offset becomes a
+  // shift by a negative amount in a Yosys netlist, which Verilator evaluates wrongly.
   always_comb begin
-    new_heads = '0;
-    new_heads[11*req_line+:11] = {2'b00, alloc_pointer};
+    for (int line = 0; line < 4; line++) begin
+      new_heads[11*line+:11] = (req_line == 2'(line)) ? {2'b00, alloc_pointer} : 11'd0;
+    end
   end
 
   // per-entry next state: hold, shift down, or shift up / insert
@@ -156,8 +159,12 @@ module nst_sort_window #(
       merged_mask[i] = entry_mask[i];
       merged_heads[i] = entry_heads[i];
       if (merge_hit[i]) begin
-        merged_mask[i][req_line] = 1'b1;
-        merged_heads[i][11*req_line+:11] = {entry_mask[i][req_line], entry_heads[i][11*req_line+8], alloc_pointer};
+        merged_mask[i] = entry_mask[i] | line_bit;
+        for (int line = 0; line < 4; line++) begin
+          if (req_line == 2'(line)) begin
+            merged_heads[i][11*line+:11] = {entry_mask[i][line], entry_heads[i][11*line+8], alloc_pointer};
+          end
+        end
       end
     end
 
