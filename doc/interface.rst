@@ -236,8 +236,9 @@ entry.
 * A request whose group is held only by the entry that pops in the same cycle
   does not merge. It becomes a new entry and is fetched by a later burst.
 * Otherwise the request is inserted at its sorted place.
-* The lowest entry pops when the slice holds a burst credit and a free burst
-  slot. The burst covers the lowest to the highest line in its mask.
+* The lowest entry pops when the slice holds a burst credit and one of its 128
+  burst slots is free. The burst covers the lowest to the highest line in its
+  mask.
 
 Every request takes one waiter slot. The waiter store has two banks of 256
 slots. The drain has priority over a bank. A new waiter goes to the bank that

@@ -8,6 +8,7 @@ package nst_ref_pkg;
   localparam int STAGING_LINES = 16;
   localparam int PF_GROUPS = 16;
   localparam int RAY_SLOTS = 1024;
+  localparam int BURST_SLOTS = 128;
   localparam int RING_STATIONS = 5;
 
   // handshake and stall rules

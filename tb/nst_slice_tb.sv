@@ -251,6 +251,13 @@ module nst_slice_tb;
   longint last_arrival_cycle = 0;
   longint first_arrival_cycle = 0;
 
+  // window content and age flags, kept while a directed age check runs
+  bit age_model_on = 0;
+  logic [39:0] age_groups[$];
+  bit age_flags[$];
+  bit age_draining = 0;
+  int age_drains = 0;
+
   // ray slots, one key per port and slot
   function automatic int take_key();
     for (int turn = 0; turn < PORTS; turn++) begin
@@ -322,6 +329,43 @@ module nst_slice_tb;
     count_records = 0;
     count_stall = 0;
     stall_count_exact = 0;
+  endfunction
+
+  // the lowest entry pops, then the epoch and drain rules apply to the entries left
+  function automatic void age_model_pop();
+    bit any_flagged;
+    if (age_groups.size() == 0 || age_groups[0] !== burst_group) begin
+      error($sformatf("burst for group %h, the lowest entry is %h", burst_group,
+                      age_groups.size() > 0 ? age_groups[0] : 40'h0));
+      return;
+    end
+    void'(age_groups.pop_front());
+    void'(age_flags.pop_front());
+    any_flagged = 0;
+    foreach (age_flags[index])
+      any_flagged |= age_flags[index];
+    if (!age_draining && pops_since_reset % (age_epoch + 1) != 0)
+      return;
+    if (any_flagged) begin
+      if (!age_draining)
+        age_drains++;
+      age_draining = 1;
+    end else begin
+      age_draining = 0;
+      foreach (age_flags[index])
+        age_flags[index] = 1;
+    end
+  endfunction
+
+  function automatic void age_model_insert(logic [39:0] group);
+    int place;
+    place = 0;
+    while (place < age_groups.size() && age_groups[place] < group)
+      place++;
+    if (place < age_groups.size() && age_groups[place] == group)
+      return;
+    age_groups.insert(place, group);
+    age_flags.insert(place, 1'b0);
   endfunction
 
   // monitors
@@ -412,6 +456,8 @@ module nst_slice_tb;
     slot_burst[int'(burst_slot)] = burst;
     count_bursts++;
     pops_since_reset++;
+    if (age_model_on)
+      age_model_pop();
     credit_due.push_back(cycle + rng.range(credit_delay_min, credit_delay_max));
     for (int line = int'(burst_line); line <= int'(burst_line) + int'(burst_len); line++) begin
       fill_job_t job;
@@ -981,6 +1027,65 @@ module nst_slice_tb;
     check_counters("merge");
   endtask
 
+  // one entry pops with each of the two credits, and the slice then holds none
+  task automatic spend_credits();
+    credit_allow = 0;
+    push_request(random_group(), 2'd0);
+    push_request(random_group(), 2'd0);
+    wait_arrivals_stop(10);
+  endtask
+
+  function automatic void shuffle(ref logic [39:0] groups[$]);
+    for (int index = groups.size() - 1; index > 0; index--) begin
+      int other;
+      logic [39:0] swap;
+      other = rng.below(index + 1);
+      swap = groups[index];
+      groups[index] = groups[other];
+      groups[other] = swap;
+    end
+  endfunction
+
+  // Every entry differs from the key first at one bit, so that bit decides each compare. Pads below
+  // the entries move them to other window positions where the bit allows only a few groups.
+  task automatic sort_bit_round(int bit_index, bit key_above, int pads);
+    logic [39:0] key;
+    logic [39:0] high_mask;
+    logic [39:0] floor;
+    logic [39:0] groups[$];
+    bit taken[logic [39:0]];
+    int entries;
+    key = random_group();
+    key[39:38] = 2'b01;
+    key[bit_index] = key_above;
+    high_mask = ~((40'd1 << (bit_index + 1)) - 40'd1);
+    floor = key & high_mask;
+    entries = bit_index - 2 < 6 ? 1 << (bit_index - 2) : WINDOW_DEPTH - 1;
+    if (entries > WINDOW_DEPTH - 1 - pads)
+      entries = WINDOW_DEPTH - 1 - pads;
+    for (int index = 0; index < pads; index++)
+      groups.push_back(floor - 40'(4 * (index + 1)) | 40'(slice_id));
+    while (taken.num() < entries) begin
+      logic [39:0] group;
+      group = {rng.next(), rng.next()};
+      group = floor | (group & ~high_mask);
+      group[bit_index] = ~key_above;
+      group[1:0] = slice_id;
+      if (!taken.exists(group)) begin
+        taken[group] = 1;
+        groups.push_back(group);
+      end
+    end
+    shuffle(groups);
+    groups.push_back(key);
+    spend_credits();
+    foreach (groups[index])
+      push_request(groups[index], 2'(rng.next()));
+    wait_arrivals_stop(10);
+    credit_allow = -1;
+    wait_quiet();
+  endtask
+
   task automatic test_sort();
     logic [39:0] groups[$];
     start_slice(1);
@@ -1008,7 +1113,90 @@ module nst_slice_tb;
         push_request(random_group(), 2'(rng.next()));
     end
     wait_quiet();
+
+    // compares decided at every bit of the group, from both sides
+    credit_delay_min = 1;
+    credit_delay_max = 2;
+    for (int bit_index = 2; bit_index < 40; bit_index++)
+      for (int side = 0; side < 2; side++)
+        repeat (bit_index < 8 ? 4 : 1)
+          sort_bit_round(bit_index, side[0], bit_index < 8 ? rng.below(WINDOW_DEPTH - (1 << (bit_index - 2))) : 0);
     check_counters("sort");
+  endtask
+
+  // The fills of all burst slots are held, and then sent with the last two lines of each burst in an
+  // order that changes with the slot and the round, so every pair of lines ends some burst.
+  task automatic slot_round(int round);
+    fill_job_t held[$];
+    fill_job_t lines[int][$];
+    int slots[$];
+    fill_enable = 0;
+    credit_delay_min = 1;
+    credit_delay_max = 2;
+    spend_credits();
+
+    // each group merges three lines before it pops, so its burst spans the whole group
+    for (int batch = 0; batch < (BURST_SLOTS - SLICE_BURST_CREDITS) / 14 + 1; batch++) begin
+      longint bursts_before;
+      int groups;
+      groups = batch < (BURST_SLOTS - SLICE_BURST_CREDITS) / 14 ? 14 : 12;
+      for (int index = 0; index < groups; index++) begin
+        logic [39:0] group;
+        group = random_group();
+        push_request(group, 2'd0);
+        push_request(group, 2'(1 + rng.below(2)));
+        push_request(group, 2'd3);
+      end
+      wait_arrivals_stop(10);
+      if (groups == 14) begin
+        bursts_before = count_bursts;
+        credit_allow = groups;
+        while (count_bursts - bursts_before < groups)
+          @(posedge clk);
+      end
+    end
+    credit_allow = -1;
+    repeat (60) @(posedge clk);
+    expect_count($sformatf("bursts outstanding with all fills held, round %0d", round), slot_burst.num(), BURST_SLOTS);
+
+    // last two lines of each burst by slot and round
+    held = fill_jobs;
+    fill_jobs.delete();
+    foreach (held[index])
+      lines[held[index].slot].push_back(held[index]);
+    foreach (lines[slot]) begin
+      fill_job_t ordered[$];
+      int pair;
+      int second;
+      int last;
+      pair = (slot + round * 5) % 12;
+      second = pair / 3;
+      last = (second + 1 + pair % 3) % 4;
+      foreach (lines[slot][index])
+        if (lines[slot][index].line != 2'(second) && lines[slot][index].line != 2'(last))
+          ordered.push_back(lines[slot][index]);
+      if (rng.chance(50))
+        ordered.reverse();
+      foreach (lines[slot][index])
+        if (lines[slot][index].line == 2'(second))
+          ordered.push_back(lines[slot][index]);
+      foreach (lines[slot][index])
+        if (lines[slot][index].line == 2'(last))
+          ordered.push_back(lines[slot][index]);
+      lines[slot] = ordered;
+      slots.push_back(slot);
+    end
+
+    // bursts interleave
+    while (slots.size() > 0) begin
+      int pick;
+      pick = rng.below(slots.size() < 6 ? slots.size() : 6);
+      fill_front.push_back(lines[slots[pick]].pop_front());
+      if (lines[slots[pick]].size() == 0)
+        slots.delete(pick);
+    end
+    fill_enable = 1;
+    wait_quiet();
   endtask
 
   task automatic test_fill_drop();
@@ -1074,6 +1262,11 @@ module nst_slice_tb;
     wait_quiet();
     expect_count("fills dropped", count_dropped, 3);
     check_counters("fill drop");
+
+    // every burst slot outstanding at once, four times over
+    for (int round = 0; round < 4; round++)
+      slot_round(round);
+    check_counters("all burst slots");
   endtask
 
   task automatic age_round(int epoch, int requests);
@@ -1128,6 +1321,125 @@ module nst_slice_tb;
     wait_quiet();
   endtask
 
+  // distinct groups at a base, each a new entry of the window
+  task automatic age_push(logic [37:0] base, int count);
+    for (int index = 0; index < count; index++) begin
+      logic [39:0] group;
+      group = make_group(base + 38'(index * 3 + rng.below(3)));
+      age_model_insert(group);
+      push_request(group, 2'(rng.next()));
+    end
+    wait_arrivals_stop(10);
+  endtask
+
+  // Pops are released one at a time, so every entry holds in each window position on its way down.
+  task automatic age_pops(int count, string where);
+    for (int index = 0; index < count; index++) begin
+      longint bursts_before;
+      bit stall_expected;
+      int waited;
+      bursts_before = count_bursts;
+      credit_allow = 1;
+      waited = 0;
+      while (count_bursts == bursts_before && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (count_bursts == bursts_before) begin
+        error($sformatf("%s: no pop with a credit and %0d entries", where, age_groups.size()));
+        return;
+      end
+      repeat (6) @(posedge clk);
+      stall_expected = age_draining || age_groups.size() > WINDOW_DEPTH - STALL_FREE_MIN;
+      if (req_stall !== stall_expected)
+        error($sformatf("%s: req_stall %0d after pop %0d with %0d entries left, age drain %0d", where, req_stall,
+                        pops_since_reset, age_groups.size(), age_draining));
+    end
+  endtask
+
+  task automatic expect_age_status(string where);
+    logic [31:0] value;
+    read_register(SLICE_STATUS, value);
+    if (value[7:0] !== 8'(age_groups.size()) || value[28] !== age_draining
+        || value[26] !== (age_draining || age_groups.size() > WINDOW_DEPTH - STALL_FREE_MIN))
+      error($sformatf("%s: STATUS %h shows %0d entries, stall %0d and age drain %0d, expected %0d entries and age drain %0d",
+                      where, value, value[7:0], value[26], value[28], age_groups.size(), age_draining));
+    expect_register(SLICE_AGE_DRAINS, 32'(age_drains), where);
+  endtask
+
+  // Entries are flagged, drained and inserted at points that the bench chooses, and the stall after
+  // every pop follows from the age rules.
+  task automatic age_exact();
+    start_slice(0);
+    clear_counters();
+    age_epoch = 9;
+    write_register(SLICE_CONTROL, 32'(age_epoch));
+    credit_delay_min = 1;
+    credit_delay_max = 2;
+    credit_allow = 0;
+    age_model_on = 1;
+    age_groups.delete();
+    age_flags.delete();
+    age_draining = 0;
+    age_drains = 0;
+    age_push(38'h00_0000_0100, 1);
+    age_push(38'h00_0000_0200, 1);
+
+    // one flagged entry climbs to the top of a full window, then drains down to position 0
+    age_push(38'h10_0000_0000, 20);
+    age_pops(8, "first epoch");
+    expect_age_status("first epoch end");
+    age_push(38'h08_0000_0000, 41);
+    expect_age_status("full window");
+    age_pops(10, "second epoch");
+    expect_age_status("age drain of a full window");
+    age_pops(43, "age drain of a full window");
+    expect_age_status("after the age drain");
+
+    // unflagged entries above the flagged ones end the drain as soon as the flagged ones pop
+    age_push(38'h04_0000_0000, 20);
+    age_pops(7, "low entries");
+    age_push(38'h30_0000_0000, 40);
+    age_pops(10, "unflagged above");
+    expect_age_status("age drain below unflagged entries");
+    age_pops(3, "unflagged above");
+    expect_age_status("drain end below unflagged entries");
+    age_pops(40, "entries flagged at a drain end");
+    expect_age_status("second age drain");
+
+    // one pop an epoch
+    age_epoch = 0;
+    write_register(SLICE_CONTROL, 32'(age_epoch));
+
+    // a lone flagged entry above a full window of unflagged ones keeps the drain going down to its own pop
+    age_push(38'h20_0000_0000, 1);
+    age_push(38'h28_0000_0000, 1);
+    age_pops(1, "lone flag");
+    age_push(38'h18_0000_0000, WINDOW_DEPTH - 1);
+    age_pops(WINDOW_DEPTH, "lone flag at the top");
+    expect_age_status("lone flag at the top");
+
+    // a lone flagged entry below unflagged ones pops without a drain
+    age_push(38'h20_0000_0000, 1);
+    age_push(38'h28_0000_0000, 1);
+    age_pops(1, "lone flag");
+    age_push(38'h30_0000_0000, WINDOW_DEPTH - STALL_FREE_MIN - 1);
+    age_pops(WINDOW_DEPTH - STALL_FREE_MIN, "lone flag at the bottom");
+    expect_age_status("lone flag at the bottom");
+
+    // every pop ends an epoch, so a window of n entries drains from its second pop to its last
+    for (int count = 3; count <= WINDOW_DEPTH; count++) begin
+      age_push(38'(rng.below(4)) << 34 | 38'(count) << 24, count);
+      age_pops(count, $sformatf("window of %0d entries", count));
+    end
+    expect_age_status("one pop an epoch");
+    age_model_on = 0;
+    credit_allow = -1;
+    wait_quiet();
+    write_register(SLICE_CONTROL, CONTROL_RESET);
+    age_epoch = 127;
+  endtask
+
   task automatic test_age();
     logic [31:0] drains;
     start_slice(1);
@@ -1146,6 +1458,8 @@ module nst_slice_tb;
     wait_quiet();
     read_register(SLICE_AGE_DRAINS, drains);
     expect_register(SLICE_STATUS, SLICE_STATUS_IDLE, "age");
+    age_exact();
+    check_counters("age flags");
   endtask
 
   task automatic test_ring();
