@@ -21,10 +21,9 @@ module nst_l1_if (
   output logic             burst_sent,
   output logic             prefetch_sent,
 
-  input  logic             stage_available,
-  input  logic             stage_spare,
+  input  logic             stage_ready_next,
   input  logic [3:0]       stage_index,
-  output logic             stage_write,
+  output logic             stage_reserve,
   output logic [511:0]     fill_data,
   output logic             fill_accepted,
 
@@ -43,7 +42,8 @@ module nst_l1_if (
   logic [53:0] out_request;
   logic        fill_ready_q;
   logic        fill_valid_q;
-  logic [11:0] fill_tag_q;
+  logic        fill_prefetch_q;
+  logic [5:0]  fill_index_q;
   logic        fill_load;
   logic        fill_clk;
 
@@ -78,23 +78,25 @@ module nst_l1_if (
   assign burst_sent = l1_req_valid & l1_req_ready;
   assign prefetch_sent = burst_sent & l1_req_tag[9];
 
-  // fill input register; ready holds a staging line back for the fill in flight
+  // fill input register; a demand fill reserves its staging line as it is accepted
   assign fill_accepted = l1_fill_valid & fill_ready_q;
   assign fill_load = fill_accepted | !rst_n;
+  assign stage_reserve = fill_accepted & !l1_fill_tag[11];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_ready_q <= 1'b0;
       fill_valid_q <= 1'b0;
     end else begin
-      fill_ready_q <= stage_spare | (stage_available & !fill_accepted);
+      fill_ready_q <= stage_ready_next;
       fill_valid_q <= fill_accepted;
     end
   end
 
   always_ff @(posedge clk) begin
     if (fill_accepted) begin
-      fill_tag_q <= l1_fill_tag;
+      fill_prefetch_q <= l1_fill_tag[11];
+      fill_index_q <= l1_fill_tag[5:0];
     end
   end
 
@@ -111,26 +113,25 @@ module nst_l1_if (
 
   assign l1_fill_ready = fill_ready_q;
 
-  // fill router: tag bit 9 sends prefetch fills to the buffer
-  assign stage_write = fill_valid_q & !fill_tag_q[11];
-  assign prefetch_fill_valid = fill_valid_q & fill_tag_q[11];
-  assign prefetch_fill_index = fill_tag_q[5:0];
+  // fill router: prefetch fills go to the buffer, demand fills to their slice with the reserved line
+  assign prefetch_fill_valid = fill_valid_q & fill_prefetch_q;
+  assign prefetch_fill_index = fill_index_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_fill_valid <= '0;
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
-        slice_fill_valid[slice] <= stage_write & (fill_tag_q[10:9] == slice[1:0]);
+        slice_fill_valid[slice] <= stage_reserve & (l1_fill_tag[10:9] == slice[1:0]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < 4; slice++) begin
-      if (stage_write & (fill_tag_q[10:9] == slice[1:0])) begin
-        slice_fill_slot[slice] <= fill_tag_q[8:2];
-        slice_fill_line[slice] <= fill_tag_q[1:0];
+      if (stage_reserve & (l1_fill_tag[10:9] == slice[1:0])) begin
+        slice_fill_slot[slice] <= l1_fill_tag[8:2];
+        slice_fill_line[slice] <= l1_fill_tag[1:0];
         slice_fill_stage[slice] <= stage_index;
       end
     end

@@ -3,11 +3,10 @@ module nst_return_xbar (
   input  logic              rst_n,
   input  logic              scan_en,
 
-  input  logic              stage_write,
+  input  logic              stage_reserve,
   input  logic [511:0]      stage_data,
   output logic [3:0]        stage_index,
-  output logic              stage_available,
-  output logic              stage_spare,
+  output logic              stage_ready_next,
 
   input  logic [3:0]        drain_valid,
   input  logic [3:0][1:0]   drain_port,
@@ -34,37 +33,52 @@ module nst_return_xbar (
   output logic [3:0][5:0]   enqueue_offset
 );
 
-  logic [15:0]            stage_free;
-  logic [15:0][511:0]     stage_line;
-  logic [15:0]            stage_load;
-  logic [15:0]            stage_pick;
-  logic [15:0]            stage_remaining;
-  logic [15:0]            stage_released;
-  logic                   pick_seen;
-  logic                   remaining_seen;
-  logic                   remaining_twice;
-
   // record: port, slot, depth, offset, staging line, last, no data
-  logic [3:0][3:0]        queue_valid;
-  logic [3:0][3:0][29:0]  queue_entry;
-  logic [3:0][1:0]        write_pointer;
-  logic [3:0][1:0]        read_pointer;
-  logic [3:0]             head_valid;
-  logic [3:0][29:0]       head_entry;
-  logic [3:0]             head_nodata;
-  logic [3:0]             queue_pop;
+  localparam int PORT_HI = 29;
+  localparam int SLOT_HI = 27;
+  localparam int DEPTH_HI = 17;
+  localparam int OFFSET_HI = 11;
+  localparam int STAGE_HI = 5;
+  localparam int LAST = 1;
+  localparam int NODATA = 0;
 
-  logic [3:0]             drain_ok;
-  logic [3:0][3:0]        candidate;
-  logic [3:0][3:0]        port_grant;
-  logic [3:0]             port_take;
-  logic [3:0][29:0]       port_record;
-  logic [3:0][15:0]       port_select;
-  logic [3:0][511:0]      stage_read;
-  logic [15:0]            release_seen;
-  logic                   release_twice;
+  logic [15:0]             stage_free;
+  logic [15:0][511:0]      stage_line;
+  logic [15:0]             stage_pick;
+  logic [15:0]             stage_released;
+  logic                    pick_seen;
+  logic [7:0]              release_source;
+  logic                    free_one;
+  logic                    free_two;
+  logic                    release_one;
+  logic                    release_two;
+  logic                    write_valid;
+  logic [3:0]              write_index;
 
-  // staging lines, lowest free line first
+  logic [3:0][3:0]         queue_valid;
+  logic [3:0][3:0][29:0]   queue_entry;
+  logic [3:0][1:0]         write_pointer;
+  logic [3:0][1:0]         read_pointer;
+  logic [3:0]              queue_empty;
+  logic [3:0]              offer_valid;
+  logic [3:0][29:0]        offer_entry;
+  logic [3:0]              offer_nodata;
+  logic [3:0]              queue_pop;
+
+  logic [3:0]              drain_ok;
+  logic [3:0]              pick_valid;
+  logic [3:0][27:0]        pick_record;
+  logic [3:0]              pick_drain;
+  logic [3:0]              pick_hold;
+  logic [3:0]              pick_last;
+  logic [3:0]              pick_open;
+  logic [3:0][3:0]         candidate;
+  logic [3:0][3:0]         slice_grant;
+  logic [3:0][3:0]         port_grant;
+  logic [3:0]              port_take;
+  logic [3:0][29:0]        port_record;
+
+  // staging lines: the lowest free line is reserved as the fill is accepted and written one cycle later
   always_comb begin
     pick_seen = 1'b0;
     for (int line = 0; line < 16; line++) begin
@@ -82,20 +96,21 @@ module nst_return_xbar (
     end
   end
 
-  assign stage_load = stage_write ? stage_pick : 16'h0000;
-  assign stage_remaining = stage_free & ~stage_load;
-
-  always_comb begin
-    remaining_seen = 1'b0;
-    remaining_twice = 1'b0;
-    for (int line = 0; line < 16; line++) begin
-      remaining_twice = remaining_twice | (remaining_seen & stage_remaining[line]);
-      remaining_seen = remaining_seen | stage_remaining[line];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_free <= '1;
+      write_valid <= 1'b0;
+    end else begin
+      stage_free <= (stage_free & ~(stage_reserve ? stage_pick : 16'h0000)) | stage_released;
+      write_valid <= stage_reserve;
     end
   end
 
-  assign stage_available = remaining_seen;
-  assign stage_spare = remaining_twice;
+  always_ff @(posedge clk) begin
+    if (stage_reserve) begin
+      write_index <= stage_index;
+    end
+  end
 
   for (genvar line = 0; line < 16; line++) begin : g_stage
     logic         stage_clk;
@@ -103,7 +118,7 @@ module nst_return_xbar (
 
     nst_icg u_icg (
       .clk         (clk),
-      .enable      (stage_load[line] | !rst_n),
+      .enable      ((write_valid & (write_index == line)) | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (stage_clk)
     );
@@ -115,20 +130,52 @@ module nst_return_xbar (
     assign stage_line[line] = stage_word;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_free <= '1;
-    end else begin
-      stage_free <= stage_remaining | stage_released;
+  // fill ready from the free lines of the next cycle: the lines freed in this cycle count, and a
+  // fill accepted in this cycle takes one; the freed lines are counted by their sources, which
+  // never free the same line twice, to keep the staging index decode off this path
+  assign release_source = {pick_drain & pick_last, offer_nodata};
+
+  always_comb begin
+    free_one = 1'b0;
+    free_two = 1'b0;
+    for (int line = 0; line < 16; line++) begin
+      free_two = free_two | (free_one & stage_free[line]);
+      free_one = free_one | stage_free[line];
+    end
+    release_one = 1'b0;
+    release_two = 1'b0;
+    for (int source = 0; source < 8; source++) begin
+      release_two = release_two | (release_one & release_source[source]);
+      release_one = release_one | release_source[source];
     end
   end
 
-  // drain record queues, four entries to match the slice's four credits
+  assign stage_ready_next = free_two | release_two | (free_one & release_one) | ((free_one | release_one) & !stage_reserve);
+
+  // drain record queues, four entries to match the slice's four credits; a record that finds its
+  // queue empty is offered in the cycle it arrives, so its credit returns one cycle earlier
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      head_valid[slice] = queue_valid[slice][read_pointer[slice]];
-      head_entry[slice] = queue_entry[slice][read_pointer[slice]];
-      head_nodata[slice] = head_valid[slice] & head_entry[slice][0];
+      queue_empty[slice] = !queue_valid[slice][read_pointer[slice]];
+      if (queue_empty[slice]) begin
+        offer_valid[slice] = drain_valid[slice];
+        offer_entry[slice] = {drain_port[slice], drain_slot[slice], drain_depth[slice], drain_offset[slice], drain_stage[slice], drain_last[slice], drain_nodata[slice]};
+      end else begin
+        offer_valid[slice] = 1'b1;
+        offer_entry[slice] = queue_entry[slice][read_pointer[slice]];
+      end
+      offer_nodata[slice] = offer_valid[slice] & offer_entry[slice][NODATA];
+    end
+  end
+
+  // every record is written at the tail; a record taken as it arrives moves both pointers, so the
+  // entry write enables do not wait for the port choice
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      queue_pop[slice] = offer_nodata[slice];
+      for (int port = 0; port < 4; port++) begin
+        queue_pop[slice] = queue_pop[slice] | port_grant[port][slice];
+      end
     end
   end
 
@@ -140,11 +187,13 @@ module nst_return_xbar (
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
         if (drain_valid[slice]) begin
-          queue_valid[slice][write_pointer[slice]] <= 1'b1;
+          queue_valid[slice][write_pointer[slice]] <= !(queue_empty[slice] & queue_pop[slice]);
           write_pointer[slice] <= write_pointer[slice] + 2'd1;
         end
         if (queue_pop[slice]) begin
-          queue_valid[slice][read_pointer[slice]] <= 1'b0;
+          if (!queue_empty[slice]) begin
+            queue_valid[slice][read_pointer[slice]] <= 1'b0;
+          end
           read_pointer[slice] <= read_pointer[slice] + 2'd1;
         end
       end
@@ -159,13 +208,19 @@ module nst_return_xbar (
     end
   end
 
-  // a buffer read owns the port in the cycle its data arrives, and a waiting hit
-  // keeps the last free response entry for itself
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_credit <= '0;
+    end else begin
+      drain_credit <= queue_pop;
+    end
+  end
+
+  // port choice, round-robin among the slices whose offered record names the port
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      drain_ok[port] = !read_ports[port] & ((response_count[port] == 2'd0) | ((response_count[port] == 2'd1) & hit_queue_empty[port]));
       for (int slice = 0; slice < 4; slice++) begin
-        candidate[port][slice] = drain_ok[port] & head_valid[slice] & !head_entry[slice][0] & (head_entry[slice][29:28] == port[1:0]);
+        candidate[port][slice] = offer_valid[slice] & !offer_entry[slice][NODATA] & (offer_entry[slice][PORT_HI:PORT_HI-1] == port[1:0]);
       end
     end
   end
@@ -178,50 +233,71 @@ module nst_return_xbar (
       .rst_n   (rst_n),
       .request (candidate[port]),
       .advance (port_take[port]),
-      .grant   (port_grant[port])
+      .grant   (slice_grant[port])
     );
   end
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      port_take[port] = |candidate[port];
+      port_take[port] = pick_open[port] & (|candidate[port]);
+      port_grant[port] = pick_open[port] ? slice_grant[port] : 4'h0;
       port_record[port] = '0;
       for (int slice = 0; slice < 4; slice++) begin
-        if (port_grant[port][slice]) begin
-          port_record[port] = port_record[port] | head_entry[slice];
+        if (slice_grant[port][slice]) begin
+          port_record[port] = port_record[port] | offer_entry[slice];
         end
       end
     end
   end
 
+  // one record register per port; a buffer read owns the port in the cycle its data arrives, and a
+  // waiting hit keeps the last free response entry for itself
+  // a last record stays while an earlier record of its line waits in another register, so the line is
+  // never freed before every record has read it
   always_comb begin
-    for (int slice = 0; slice < 4; slice++) begin
-      queue_pop[slice] = head_nodata[slice];
-      for (int port = 0; port < 4; port++) begin
-        queue_pop[slice] = queue_pop[slice] | port_grant[port][slice];
+    for (int port = 0; port < 4; port++) begin
+      drain_ok[port] = !read_ports[port] & ((response_count[port] == 2'd0) | ((response_count[port] == 2'd1) & hit_queue_empty[port]));
+    end
+    for (int port = 0; port < 4; port++) begin
+      pick_hold[port] = 1'b0;
+      for (int other = 0; other < 4; other++) begin
+        if ((other != port) && pick_valid[other] && !drain_ok[other] && (pick_record[other][STAGE_HI:STAGE_HI-3] == pick_record[port][STAGE_HI:STAGE_HI-3])) begin
+          pick_hold[port] = pick_record[port][LAST];
+        end
       end
+      pick_last[port] = pick_record[port][LAST];
+      pick_drain[port] = pick_valid[port] & drain_ok[port] & !pick_hold[port];
+      pick_open[port] = !pick_valid[port] | pick_drain[port];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_credit <= '0;
+      pick_valid <= '0;
     end else begin
-      drain_credit <= queue_pop;
+      pick_valid <= port_take | (pick_valid & ~pick_drain);
     end
   end
 
-  // a line is released by the record marked last as it is taken, or by a record without data
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      if (port_take[port]) begin
+        pick_record[port] <= port_record[port][27:0];
+      end
+    end
+  end
+
+  // the line is freed as its last record enters the response buffer, or by a record without data
   always_comb begin
     stage_released = '0;
     for (int port = 0; port < 4; port++) begin
-      if (port_take[port] & port_record[port][1]) begin
-        stage_released[port_record[port][5:2]] = 1'b1;
+      if (pick_drain[port] & pick_record[port][LAST]) begin
+        stage_released[pick_record[port][STAGE_HI:STAGE_HI-3]] = 1'b1;
       end
     end
     for (int slice = 0; slice < 4; slice++) begin
-      if (head_nodata[slice]) begin
-        stage_released[head_entry[slice][5:2]] = 1'b1;
+      if (offer_nodata[slice]) begin
+        stage_released[offer_entry[slice][STAGE_HI:STAGE_HI-3]] = 1'b1;
       end
     end
   end
@@ -229,52 +305,45 @@ module nst_return_xbar (
   // staging read and response enqueue
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      port_select[port] = 16'h0001 << port_record[port][5:2];
-      stage_read[port] = '0;
-      for (int line = 0; line < 16; line++) begin
-        stage_read[port] = stage_read[port] | (stage_line[line] & {512{port_select[port][line]}});
-      end
-    end
-  end
-
-  always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      enqueue_valid[port] = read_ports[port] | port_take[port];
+      enqueue_valid[port] = read_ports[port] | pick_drain[port];
       if (read_ports[port]) begin
         enqueue_data[port] = read_data;
         enqueue_slot[port] = read_slot[port];
         enqueue_depth[port] = read_depth[port];
         enqueue_offset[port] = read_offset[port];
       end else begin
-        enqueue_data[port] = stage_read[port];
-        enqueue_slot[port] = port_record[port][27:18];
-        enqueue_depth[port] = port_record[port][17:12];
-        enqueue_offset[port] = port_record[port][11:6];
+        enqueue_data[port] = stage_line[pick_record[port][STAGE_HI:STAGE_HI-3]];
+        enqueue_slot[port] = pick_record[port][SLOT_HI:SLOT_HI-9];
+        enqueue_depth[port] = pick_record[port][DEPTH_HI:DEPTH_HI-5];
+        enqueue_offset[port] = pick_record[port][OFFSET_HI:OFFSET_HI-5];
       end
     end
   end
 
   // checks
+  logic [15:0]             release_seen;
+  logic                    release_twice;
+
   always_comb begin
     release_seen = '0;
     release_twice = 1'b0;
     for (int port = 0; port < 4; port++) begin
-      if (port_take[port] & port_record[port][1]) begin
-        release_twice = release_twice | release_seen[port_record[port][5:2]];
-        release_seen[port_record[port][5:2]] = 1'b1;
+      if (pick_drain[port] & pick_record[port][LAST]) begin
+        release_twice = release_twice | release_seen[pick_record[port][STAGE_HI:STAGE_HI-3]];
+        release_seen[pick_record[port][STAGE_HI:STAGE_HI-3]] = 1'b1;
       end
     end
     for (int slice = 0; slice < 4; slice++) begin
-      if (head_nodata[slice]) begin
-        release_twice = release_twice | release_seen[head_entry[slice][5:2]];
-        release_seen[head_entry[slice][5:2]] = 1'b1;
+      if (offer_nodata[slice]) begin
+        release_twice = release_twice | release_seen[offer_entry[slice][STAGE_HI:STAGE_HI-3]];
+        release_seen[offer_entry[slice][STAGE_HI:STAGE_HI-3]] = 1'b1;
       end
     end
   end
 
   stage_free_twice: assert property (@(posedge clk) disable iff (!rst_n) !release_twice && ((stage_released & stage_free) == 16'h0000));
-  stage_overrun: assert property (@(posedge clk) disable iff (!rst_n) !(stage_write & !(|stage_free)));
+  stage_overrun: assert property (@(posedge clk) disable iff (!rst_n) !(stage_reserve & !(|stage_free)));
   record_overflow: assert property (@(posedge clk) disable iff (!rst_n) (drain_valid & {queue_valid[3][write_pointer[3]], queue_valid[2][write_pointer[2]], queue_valid[1][write_pointer[1]], queue_valid[0][write_pointer[0]]}) == 4'h0);
-  port_collision: assert property (@(posedge clk) disable iff (!rst_n) (read_ports & port_take) == 4'h0);
+  port_collision: assert property (@(posedge clk) disable iff (!rst_n) (read_ports & pick_drain) == 4'h0);
 
 endmodule

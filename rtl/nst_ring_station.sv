@@ -172,28 +172,25 @@ module nst_ring_station (
   logic        request_sync;
   logic        acknowledge_clk;
 
+  // the core reset leaves the handshake alone, because an acknowledge already on its way to
+  // ring_clk must stay valid with its result; the access itself waits for the reset to end
   nst_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_sync)
   );
 
-  assign access_pending = request_sync && !acknowledge_clk;
+  assign access_pending = rst_n && request_sync && !acknowledge_clk;
   assign reg_write = access_pending && access_write;
   assign reg_read = access_pending && !access_write;
   assign reg_addr = access_addr;
   assign reg_wdata = access_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge_clk <= 1'b0;
-      access_result <= '0;
-    end else begin
-      acknowledge_clk <= request_sync;
-      if (reg_read) begin
-        access_result <= reg_rdata;
-      end
+    acknowledge_clk <= request_sync && (acknowledge_clk || access_pending);
+    if (reg_read) begin
+      access_result <= reg_rdata;
     end
   end
 

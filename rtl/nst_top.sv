@@ -139,11 +139,10 @@ module nst_top (
   logic              burst_sent;
   logic              prefetch_sent;
   logic              fill_accepted;
-  logic              stage_write;
+  logic              stage_reserve;
   logic [511:0]      fill_data;
   logic [3:0]        stage_index;
-  logic              stage_available;
-  logic              stage_spare;
+  logic              stage_ready_next;
 
   // response path
   logic [3:0]        enqueue_valid;
@@ -443,10 +442,9 @@ module nst_top (
     .issue_space         (issue_space),
     .burst_sent          (burst_sent),
     .prefetch_sent       (prefetch_sent),
-    .stage_available     (stage_available),
-    .stage_spare         (stage_spare),
+    .stage_ready_next    (stage_ready_next),
     .stage_index         (stage_index),
-    .stage_write         (stage_write),
+    .stage_reserve       (stage_reserve),
     .fill_data           (fill_data),
     .fill_accepted       (fill_accepted),
     .prefetch_fill_valid (prefetch_fill_valid),
@@ -459,35 +457,34 @@ module nst_top (
 
   // return path
   nst_return_xbar u_return_xbar (
-    .clk             (clk),
-    .rst_n           (top_rst_n),
-    .scan_en         (scan_en),
-    .stage_write     (stage_write),
-    .stage_data      (fill_data),
-    .stage_index     (stage_index),
-    .stage_available (stage_available),
-    .stage_spare     (stage_spare),
-    .drain_valid     (slice_drain_valid),
-    .drain_port      (slice_drain_port),
-    .drain_slot      (slice_drain_slot),
-    .drain_depth     (slice_drain_depth),
-    .drain_offset    (slice_drain_offset),
-    .drain_stage     (slice_drain_stage),
-    .drain_last      (slice_drain_last),
-    .drain_nodata    (slice_drain_nodata),
-    .drain_credit    (slice_drain_credit),
-    .read_ports      (read_ports),
-    .read_data       (read_data),
-    .read_slot       (read_slot),
-    .read_depth      (read_depth),
-    .read_offset     (read_offset),
-    .response_count  (response_count),
-    .hit_queue_empty (hit_queue_empty),
-    .enqueue_valid   (enqueue_valid),
-    .enqueue_data    (enqueue_data),
-    .enqueue_slot    (enqueue_slot),
-    .enqueue_depth   (enqueue_depth),
-    .enqueue_offset  (enqueue_offset)
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .scan_en          (scan_en),
+    .stage_reserve    (stage_reserve),
+    .stage_data       (fill_data),
+    .stage_index      (stage_index),
+    .stage_ready_next (stage_ready_next),
+    .drain_valid      (slice_drain_valid),
+    .drain_port       (slice_drain_port),
+    .drain_slot       (slice_drain_slot),
+    .drain_depth      (slice_drain_depth),
+    .drain_offset     (slice_drain_offset),
+    .drain_stage      (slice_drain_stage),
+    .drain_last       (slice_drain_last),
+    .drain_nodata     (slice_drain_nodata),
+    .drain_credit     (slice_drain_credit),
+    .read_ports       (read_ports),
+    .read_data        (read_data),
+    .read_slot        (read_slot),
+    .read_depth       (read_depth),
+    .read_offset      (read_offset),
+    .response_count   (response_count),
+    .hit_queue_empty  (hit_queue_empty),
+    .enqueue_valid    (enqueue_valid),
+    .enqueue_data     (enqueue_data),
+    .enqueue_slot     (enqueue_slot),
+    .enqueue_depth    (enqueue_depth),
+    .enqueue_offset   (enqueue_offset)
   );
 
   // register ring: top station first, then slices 0 to 3
