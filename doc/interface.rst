@@ -281,21 +281,26 @@ counting its own pop. Pop order stays lowest address first.
 Fill and drain
 ~~~~~~~~~~~~~~
 
-A demand fill is accepted only when one of the 16 staging lines is free. Its
-line is written to the staging line and its tag goes to the slice, which reads
-the burst record and walks the waiter list of that line at one record per cycle.
-Each record becomes a drain record to the top, which holds a queue of four
-records for each slice with credits back to the slice. For each port, the top
-chooses round-robin among the four slice queues, and takes a record only when
-the port's response buffer has space. The record's data is read from its
-staging line as it enters the response buffer.
+A demand fill is accepted only when one of the 16 staging lines is free.
+``l1_fill_ready`` is registered from the number of lines that will be free in
+the next cycle, counting the lines freed and the fill accepted in this cycle.
+The fill takes the lowest free staging line as it is accepted, its tag goes to
+the slice at once, and its data is written one cycle later. The slice reads
+the burst record and walks the waiter list of that line at one record per
+cycle. Each record becomes a drain record to the top, which holds a queue of
+four records for each slice with credits back to the slice. For each port, the
+top chooses round-robin among the heads of the four slice queues, and takes a
+record into the port's record register only when the port's response buffer
+has space. The record's data is read from its staging line as it moves from
+that register into the response buffer.
 
 A staging line is freed when the record marked last enters its port's
 response buffer. A fill whose line has no waiters (a line in the burst's span
 with an empty list), or whose slot or line is not outstanding, sends one record
-without data, which frees the staging line when it leaves the queue. A staging
-line is therefore never freed while a record that reads it waits. The burst slot
-is freed after all lines of its burst have been filled.
+without data, which frees the staging line when it is offered at the head of
+its queue. A staging line is therefore never freed while a record that reads
+it waits. The burst slot is freed after all lines of its burst have been
+filled.
 
 Prefetch
 --------
