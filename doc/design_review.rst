@@ -60,8 +60,8 @@ specification now carry. No target was eased.
      - Drain records that lose the port choice have nowhere to wait, and two or
        three more are in flight behind a loser when the hold reaches the slice.
      - medium
-     - A queue of four drain records for each slice at the top, with credits
-       back to the slice.
+     - A queue of drain records for each slice at the top (six entries, for
+       throughput), with credits back to the slice.
      - Top bench ``test=backpressure`` (four slices draining to one port with
        ``rsp_ready`` low).
    * - DR-6

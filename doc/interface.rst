@@ -288,7 +288,7 @@ The fill takes the lowest free staging line as it is accepted, its tag goes to
 the slice at once, and its data is written one cycle later. The slice reads
 the burst record and walks the waiter list of that line at one record per
 cycle. Each record becomes a drain record to the top, which holds a queue of
-four records for each slice with credits back to the slice. For each port, the
+six records for each slice with credits back to the slice. For each port, the
 top chooses round-robin among the heads of the four slice queues, and takes a
 record into the port's record register only when the port's response buffer
 has space. The record's data is read from its staging line as it moves from
@@ -498,7 +498,7 @@ port                   width  dir  content
 ``ring_out_data``      8      out  ring byte
 =====================  =====  ===  ==============================================
 
-The slice starts with 2 burst credits and 4 drain credits after reset, and
+The slice starts with 2 burst credits and 6 drain credits after reset, and
 sends a burst or a record only while it holds a credit. The top never sends a
 request while the registered stall it sees is high, and never has more than 16
 fills pending on one slice, because each holds a staging line.

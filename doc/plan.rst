@@ -71,9 +71,11 @@ Top units
      - L1 request and fill registers, and the fill router that sends demand
        fills to staging and prefetch fills to the buffer
    * - ``nst_return_xbar``
-     - 16 staging lines of 512 bits, a queue of four drain records for each
+     - 16 staging lines of 512 bits, a queue of six drain records for each
        slice with credits back to the slice, and for each port a round-robin
-       choice among the four queues and the prefetch hits
+       choice among the four queues and the prefetch hits. Four credits
+       against a credit loop of five cycles held each slice to 0.8 records a
+       cycle and the workload to 0.857 fill lines a cycle; six gave 0.913
    * - ``nst_ring_station``
      - the top's ring station, first on the ring, with the top's registers
 

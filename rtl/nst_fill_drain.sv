@@ -269,7 +269,7 @@ module nst_fill_drain (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 3'd4;
+      credits <= 3'd6;
     end else if (issue && !drain_credit) begin
       credits <= credits - 3'd1;
     end else if (drain_credit && !issue) begin
@@ -278,12 +278,12 @@ module nst_fill_drain (
   end
 
   assign fill_pending_next = (queue_count_next != 5'd0) || head_valid_next || walk_valid_next || issue_read;
-  assign busy = (queue_count != 5'd0) || head_valid || current_read || current_nodata || record_read || record_nodata || walk_valid || drain_valid || (credits != 3'd4);
+  assign busy = (queue_count != 5'd0) || head_valid || current_read || current_nodata || record_read || record_nodata || walk_valid || drain_valid || (credits != 3'd6);
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(fill_valid && !dequeue && (queue_count == 5'd16)));
-      assert (!(drain_credit && !issue && (credits == 3'd4)));
+      assert (!(drain_credit && !issue && (credits == 3'd6)));
     end
   end
 

@@ -55,10 +55,10 @@ module nst_return_xbar (
   logic                    write_valid;
   logic [3:0]              write_index;
 
-  logic [3:0][3:0]         queue_valid;
-  logic [3:0][3:0][29:0]   queue_entry;
-  logic [3:0][1:0]         write_pointer;
-  logic [3:0][1:0]         read_pointer;
+  logic [3:0][5:0]         queue_valid;
+  logic [3:0][5:0][29:0]   queue_entry;
+  logic [3:0][2:0]         write_pointer;
+  logic [3:0][2:0]         read_pointer;
   logic [3:0]              queue_empty;
   logic [3:0]              offer_valid;
   logic [3:0][29:0]        offer_entry;
@@ -152,7 +152,7 @@ module nst_return_xbar (
 
   assign stage_ready_next = free_two | release_two | (free_one & release_one) | ((free_one | release_one) & !stage_reserve);
 
-  // drain record queues, four entries to match the slice's four credits; a record that finds its
+  // drain record queues, six entries to match the slice's six credits; a record that finds its
   // queue empty is offered in the cycle it arrives, so its credit returns one cycle earlier
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
@@ -188,13 +188,13 @@ module nst_return_xbar (
       for (int slice = 0; slice < 4; slice++) begin
         if (drain_valid[slice]) begin
           queue_valid[slice][write_pointer[slice]] <= !(queue_empty[slice] & queue_pop[slice]);
-          write_pointer[slice] <= write_pointer[slice] + 2'd1;
+          write_pointer[slice] <= (write_pointer[slice] == 3'd5) ? 3'd0 : write_pointer[slice] + 3'd1;
         end
         if (queue_pop[slice]) begin
           if (!queue_empty[slice]) begin
             queue_valid[slice][read_pointer[slice]] <= 1'b0;
           end
-          read_pointer[slice] <= read_pointer[slice] + 2'd1;
+          read_pointer[slice] <= (read_pointer[slice] == 3'd5) ? 3'd0 : read_pointer[slice] + 3'd1;
         end
       end
     end

@@ -15,7 +15,7 @@ package nst_ref_pkg;
   localparam int STALL_FREE_MIN = 4;
   localparam int STALL_LAG = 3;
   localparam int SLICE_BURST_CREDITS = 2;
-  localparam int SLICE_DRAIN_CREDITS = 4;
+  localparam int SLICE_DRAIN_CREDITS = 6;
 
   // latencies in clk cycles unless named ring
   localparam int HIT_LATENCY_MAX = 7;
