@@ -71,4 +71,6 @@ set clone_gate_cluster 64
 set clock_layers M4-M6
 set layer_adjustment 0.25
 set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
-set overflow_max 0
+# a few single gcells left one track over after repair go to detailed routing,
+# which must end with no violation (run 25)
+set overflow_max 20
