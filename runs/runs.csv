@@ -23,3 +23,6 @@ run,level,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_ar
 22,nst_top,as run 20 on new netlists (slice 59963 cells),groute,-0.002,-0.002,0.007,412,-,14096.9,124570.5,70.8,10.2,clock_and_routing.rst
 23,nst_slice,59963 cells after the window RTL change,route,0.020,0.000,0.008,0,0,9252.5,16909.3,65.2,7.4,clock_and_routing.rst
 24,nst_top,as run 22 with the views of run 23,route,0.000,0.000,0.005,412,0,14285.1,124570.5,70.9,11.7,clock_and_routing.rst
+25,nst_slice,60563 cells with six drain credits and the ring station change,groute,-,-,-,1,-,-,16909.3,-,-,second_pass.rst
+26,nst_slice,as run 25 with up to 20 markers passed on,route,0.030,0.000,0.004,0,0,9216.6,16909.3,64.9,8.0,second_pass.rst
+27,nst_top,58726 cells; u_slice2 north-west and u_slice3 north-east; views of run 26,route,-0.001,-0.001,0.005,1363,0,14704.8,124570.5,71.2,6.5,second_pass.rst
