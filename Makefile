@@ -153,10 +153,10 @@ early: build/nst_slice/place/done build/nst_top/place/done
 model:
 	$(MAKE) -C model
 
-# the slice bench passes, so its mutants run too; the top's follow once every top run passes
+# both benches pass, so the mutants of both levels run too
 bench:
 	$(SIGNOFF) run signoff/nst_slice.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/nst_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/nst_top.toml --only lock,design,bench,mutants
 
 # every part runs, so that the flow goes as far as it can when the bench fails,
 # and the top is synthesized in a make of its own, after the slice views exist
