@@ -651,9 +651,12 @@ stall path back to the top's intake. Revision A is built for it:
 
 * the bank free counts and the fill-pending flag are registered beside the
   macro pins from the start, so the change needs no new flop,
-* a group of about 60 spare cells (inverters, two-input gates, AOI and OAI
-  cells and two scan flops) is placed next to the allocator, about three times
-  the logic that the change needs,
+* 64 spare cells (eight each of two- and three-input NAND and NOR,
+  inverters, AOI22, OAI22 and AO22), tied low by one tie cell and kept from
+  repair, are placed at the centre of the allocator after global placement,
+  about three times the logic that the change needs. They hold no flop,
+  because the change needs none and a kept spare flop stops the clock tree
+  builder,
 * the stall path keeps at least 15% of the period (143 ps) as slack after
   placement.
 

@@ -26,3 +26,6 @@ run,level,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_ar
 25,nst_slice,60563 cells with six drain credits and the ring station change,groute,-,-,-,1,-,-,16909.3,-,-,second_pass.rst
 26,nst_slice,as run 25 with up to 20 markers passed on,route,0.030,0.000,0.004,0,0,9216.6,16909.3,64.9,8.0,second_pass.rst
 27,nst_top,58726 cells; u_slice2 north-west and u_slice3 north-east; views of run 26,route,-0.001,-0.001,0.005,1363,0,14704.8,124570.5,71.2,6.5,second_pass.rst
+28,nst_slice,run 26 with 64 spare cells beside the allocator,route,0.026,0.000,0.007,0,0,9240.6,16909.3,65.1,6.8,second_pass.rst
+29,nst_top,58778 cells with the views of run 28,groute,-,-,-,3748,-,-,124570.5,-,-,second_pass.rst
+30,nst_top,as run 29 with up to 6000 markers passed on,route,0.015,0.000,0.009,2128,0,14663.2,124570.5,71.2,7.1,second_pass.rst

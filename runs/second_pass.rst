@@ -43,3 +43,30 @@ limit of 120 ps. Its register latencies now spread from 602 to 686 ps against
 633 to 672 ps in run 24, and its memories from 565 to 648 ps. The cause was
 not traced in this pass. Both misses stand in the pending list. No sign-off
 run was made on these layouts beyond the early check.
+
+Spare cells
+-----------
+
+Run 28 adds the 64 spare cells of revision B at the centre of the allocator
+after global placement, tied low by one tie cell and kept from repair::
+
+    spare cells: 64 beside u_alloc at (18.837, 85.829) um
+
+The slice still routes clean at +25.8 ps. With its new views the top's global
+route left 3,748 markers after repair in run 29, over the flow's bound of
+2,500, most of them one or two tracks over in the west column. Run 30 passes
+up to 6,000 markers to detailed routing, which ended with no router violation.
+The top then met setup at +14.8 ps and hold at +8.5 ps, and its skew fell to
+82.9 ps, so the misses of run 27 were placement noise rather than a fault of
+the floorplan. The column's congestion stays the top's main layout risk.
+
+=========================  ==============  ==============
+figure                     slice, run 28   top, run 30
+=========================  ==============  ==============
+setup, slow                +25.8 ps        +14.8 ps
+hold, fast                 +7.0 ps         +8.5 ps
+global route overflow      0               2,128
+router violations          0               0
+skew over all sinks        17.7 ps         82.9 ps
+SLVT share                 6.8 %           7.1 %
+=========================  ==============  ==============

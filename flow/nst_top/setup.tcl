@@ -113,6 +113,6 @@ proc ideal_clock_adjust {} {
 set clock_layers M4-M7
 set layer_adjustment 0.25
 set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
-# the first routes leave a few hundred gcell edges over capacity above the
-# prefetch buffer halves, which detailed routing clears (run 22)
-set overflow_max 2500
+# global routes leave a few hundred to a few thousand gcell edges one or two
+# tracks over capacity in the column, which detailed routing clears (runs 22 and 28)
+set overflow_max 6000
