@@ -25,8 +25,8 @@ specification now carry. No target was eased.
      - The stall is registered from next-state counts, with one register
        between it and the grant. Waiter and window stalls both start below 4
        free.
-     - Slice pipeline model (no lost write). Slice bench ``test=stall`` at one
-       request per cycle into both thresholds.
+     - Slice pipeline model (no lost write). Slice bench ``test=waiter_stall``
+       and ``test=window_stall`` at one request per cycle into each threshold.
    * - DR-2
      - Six staging lines, each held 6 + w cycles, carry at most 0.86 fill per
        cycle with one waiter per line and 0.6 with three.
@@ -55,7 +55,7 @@ specification now carry. No target was eased.
      - Free counts per bank beside the macro pins. Intake stalls when either
        bank has fewer than 4 free slots (8 in revision B while a fill is
        pending), and the drain keeps priority.
-     - Slice pipeline model in both revisions. Slice bench ``test=bank_drain``.
+     - Slice pipeline model in both revisions. Slice bench ``test=long_drain``.
    * - DR-5
      - Drain records that lose the port choice have nowhere to wait, and two or
        three more are in flight behind a loser when the hold reaches the slice.
@@ -128,8 +128,9 @@ specification now carry. No target was eased.
      - high
      - The synchronized core reset forces every functional clock gate open,
        and the minimum reset length includes it.
-     - Top bench ``test=reset_both`` (an idle slice reset) and gate-level
-       simulation from random start states.
+     - Top bench ``test=reset_both`` and slice bench ``test=reset_idle`` (an
+       idle slice reset). Gate-level simulation from random start states
+       comes with the first whole sign-off run.
    * - R-6
      - The block holds 2,048 waiters and the ports name 4,096 ray slots. A
        core that stops taking responses while its own request is blocked

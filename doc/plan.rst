@@ -692,13 +692,13 @@ than the RTL's, and checks every response against a reference model.
    * - run
      - bench
      - case
-   * - ``test=stall``
+   * - ``test=waiter_stall``, ``test=window_stall``
      - slice
-     - one request per cycle into the waiter and window thresholds, with no
-       failed allocation
-   * - ``test=bank_drain``
+     - one request per cycle into the waiter and the window threshold, with
+       no failed allocation
+   * - ``test=long_drain``
      - slice
-     - a long list draining from one bank under full intake, in both revisions
+     - a long list draining from one bank under full intake
    * - ``test=age``
      - slice
      - endless traffic below a high group, which must pop within the age bound
