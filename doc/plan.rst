@@ -740,7 +740,9 @@ with an access in the first cycle after it ends, and in every cycle of a ring
 access between the clocks. Every counterexample found by a model becomes a
 test. The netlists run the testbench from random start states. A scan shift
 simulation passes a pattern through every chain, and a short four-state
-simulation shows that no control output is unknown after reset.
+simulation shows that no control output is unknown after reset. The netlist
+runs, the scan shift simulation and the four-state simulation have not been
+run yet. The models found no counterexample on the stated rules.
 
 Sign-off
 --------
