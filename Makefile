@@ -9,6 +9,7 @@ include tools/equiv.mk
 include tools/power.mk
 include tools/netsim.mk
 include mk/handoff.mk
+include mk/revb.mk
 
 LEVELS := nst_slice nst_top
 OPENROAD ?= openroad
