@@ -251,7 +251,7 @@ Intake stall
 The slice's stall output is registered from next-state counts that include
 the cycle's allocation, insert, pop and frees. It is high when
 
-* either waiter bank has fewer than 4 free slots,
+* either waiter bank has fewer free slots than the waiter threshold below,
 * fewer than 4 window entries are free,
 * an age drain is in progress (see below), or
 * the slice is in reset.
@@ -260,9 +260,34 @@ The top registers the stall once before the crossbar's grant. When the stall
 rises, at most three more requests reach the slice: one granted in the cycle in
 which the top's register still showed no stall, one in the crossbar register
 and one in the slice's input register. The threshold of 4 leaves room for
-them. Revision B of the slice raises the waiter threshold to 8 free slots in
-either bank whenever a fill for the slice is pending (a fill tag queued or
-being walked).
+them.
+
+Revision B of the slice raises the waiter threshold while a fill for the slice
+is pending, so that a fill never waits on waiter allocation.
+
+========  ======================  ===================
+revision  threshold, no fill      threshold, fill
+          pending                 pending
+========  ======================  ===================
+A         4 free slots            4 free slots
+B         4 free slots            8 free slots
+========  ======================  ===================
+
+A fill is pending in a cycle when, with that cycle's changes counted, a fill tag
+is queued in the slice, the tag at the head of the queue has not been taken, a
+waiter list walk waits for a drain credit, or a waiter record read is issued.
+Like the counts, this is a next-state value. A tag that arrives on
+``fill_valid`` in cycle ``t`` is counted in the stall that ``req_stall``
+shows in cycle ``t+1``. The fill stays pending through the cycle in which the
+read of its last waiter record is issued, or, for a fill that sends a record
+without data, up to the cycle in which its tag is taken from the head of the
+queue. ``STATUS`` bit 27 is registered from the same value as the stall, so it
+is high in exactly the cycles whose stall was judged against the threshold of
+8.
+
+At the ports, revision B differs only in ``req_stall``, which rises at 8 free
+slots in a bank rather than 4 while a fill is pending, and in the stall
+counters (``STALL_CYCLES``, ``STALL_FILL_CYCLES``), which count the extra cycles.
 
 Age bound
 ~~~~~~~~~
