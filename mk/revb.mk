@@ -1,4 +1,4 @@
-# revision B of the slice: the frozen RTL with the patches of eco/
+# revision B of the slice: the frozen RTL with the patches of eco/, and one ECO on revision A's routed slice
 REVB_DIR := build/revb
 
 # a patch goes to the copy of the one folder that all its targets lie in (patch -p1 names)
@@ -7,10 +7,12 @@ patch_folders = $(sort $(shell sed -n 's|^+++ [^/]*/\([^/]*\)/.*|\1|p' $(1)))
 REVB_RTL_PATCHES := $(call eco_patches,rtl)
 REVB_TB_PATCHES := $(call eco_patches,tb)
 
-.PHONY: revb-rtl revb-tb clean-revb
+.PHONY: revb-rtl revb-tb revb-slice revb-eco-bad clean-revb
 
 revb-rtl: $(REVB_DIR)/rtl.done
 revb-tb: $(REVB_DIR)/tb.done
+revb-slice: revb-eco-bad $(REVB_DIR)/nst_slice/final/nst_slice.gds $(REVB_DIR)/nst_slice/timing.txt $(REVB_DIR)/nst_slice/synth/synth.v
+	@cat $(REVB_DIR)/nst_slice/eco/summary.txt $(REVB_DIR)/nst_slice/timing.txt
 
 # copies of rtl/ and tb/, made again when a source or a patch changes in content
 define revb_copy
@@ -29,6 +31,54 @@ $(REVB_DIR)/$(1).done: $(REVB_DIR)/$(1).sha256
 endef
 $(eval $(call revb_copy,rtl,$(REVB_RTL_PATCHES)))
 $(eval $(call revb_copy,tb,$(REVB_TB_PATCHES)))
+
+# the ECO on revision A's routed slice, which make builds first
+revb_eco_inputs = build/nst_slice/final/nst_slice.odb build/nst_slice/route/nst_slice.spef constraints/nst_slice_func.sdc \
+  $(flow_lib) flow/nst_slice/setup.tcl flow/nst_slice/revb_eco.tcl
+
+$(REVB_DIR)/nst_slice/eco/inputs.sha256: build/nst_slice/route/done FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(revb_eco_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REVB_DIR)/nst_slice/eco/done: $(REVB_DIR)/nst_slice/eco/inputs.sha256
+	@rm -f $@
+	REVB_DIR=$(REVB_DIR) /usr/bin/time -v -o $(@D)/time.txt $(PNR_RUN) flow/nst_slice/revb_eco.tcl > $(@D)/run.log 2>&1 || { tail -40 $(@D)/run.log; exit 1; }
+	touch $@
+
+# the change count must stop the ECO once, on a limit below the change
+revb-eco-bad: build/nst_slice/route/done
+	@rm -rf $(REVB_DIR)/eco_bad && mkdir -p $(REVB_DIR)/eco_bad
+	@if REVB_DIR=$(REVB_DIR)/eco_bad REVB_MAX_CHANGED=10 $(PNR_RUN) flow/nst_slice/revb_eco.tcl > $(REVB_DIR)/eco_bad/run.log 2>&1; then \
+	  echo "revb-eco-bad: the ECO passed a limit of 10 cells"; exit 1; \
+	fi
+	@grep -q "cells, more than 10" $(REVB_DIR)/eco_bad/run.log || { echo "revb-eco-bad: the ECO stopped without the count verdict"; tail -5 $(REVB_DIR)/eco_bad/run.log; exit 1; }
+	@echo "revb-eco-bad: the ECO stopped at a limit of 10 cells as it should"
+
+$(REVB_DIR)/nst_slice/final/nst_slice.gds: $(REVB_DIR)/nst_slice/eco/done
+	$(KLAYOUT) -zz -rd in_def=$(@D)/nst_slice.def -rd top=nst_slice -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd lefs="$(kit_lefs) $(macro_lefs_nst_slice)" -rd gds="$(kit_gds)" -rd allow_empty='fake.*' \
+	  -rd out=$@ -r scripts/merge_gds.py > $(@D)/merge.log 2>&1 || { tail -20 $(@D)/merge.log; exit 1; }
+	@tail -1 $(@D)/merge.log
+
+# setup and hold of both revisions in both modes, one mode and layout a session
+revb_odb_reva = build/nst_slice/final/nst_slice.odb
+revb_spef_reva = build/nst_slice/route/nst_slice.spef
+revb_odb_revb = $(REVB_DIR)/nst_slice/final/nst_slice.odb
+revb_spef_revb = $(REVB_DIR)/nst_slice/final/nst_slice.spef
+revb_timing = TIMING_ODB=$(revb_odb_$(1)) TIMING_SPEF=$(revb_spef_$(1)) TIMING_NAME=$(1) \
+  TIMING_OUT=$(REVB_DIR)/nst_slice/timing/$(1)_$(2).txt SDC_FILE=constraints/nst_slice_$(2).sdc \
+  $(PNR_RUN) flow/nst_slice/revb_timing.tcl > $(REVB_DIR)/nst_slice/timing/$(1)_$(2).log 2>&1 \
+  || { tail -20 $(REVB_DIR)/nst_slice/timing/$(1)_$(2).log; exit 1; }
+
+$(REVB_DIR)/nst_slice/timing.txt: $(REVB_DIR)/nst_slice/eco/done constraints/nst_slice_func.sdc constraints/nst_slice_shift.sdc \
+  flow/nst_slice/revb_timing.tcl
+	@mkdir -p $(REVB_DIR)/nst_slice/timing
+	$(call revb_timing,reva,func)
+	$(call revb_timing,reva,shift)
+	$(call revb_timing,revb,func)
+	$(call revb_timing,revb,shift)
+	cat $(foreach name,reva revb,$(foreach mode,func shift,$(REVB_DIR)/nst_slice/timing/$(name)_$(mode).txt)) > $@
 
 clean-revb:
 	rm -rf $(REVB_DIR)
