@@ -13,6 +13,7 @@ package nst_ref_pkg;
 
   // handshake and stall rules
   localparam int STALL_FREE_MIN = 4;
+  localparam int STALL_FREE_MIN_FILL = 8;
   localparam int STALL_LAG = 3;
   localparam int SLICE_BURST_CREDITS = 2;
   localparam int SLICE_DRAIN_CREDITS = 6;
@@ -84,6 +85,43 @@ package nst_ref_pkg;
   endfunction
 
   localparam logic [31:0] SLICE_STATUS_IDLE = {3'd0, 1'b0, 1'b0, 1'b0, 9'd256, 9'd256, 8'd0};
+
+  // slice revision, +revision=A or +revision=B
+  localparam string REVISION_DEFAULT = "A";
+
+  function automatic bit slice_revision_b();
+    string name;
+    if (!$value$plusargs("revision=%s", name))
+      name = REVISION_DEFAULT;
+    if (name != "A" && name != "B")
+      $fatal(1, "revision %s is neither A nor B", name);
+    return name == "B";
+  endfunction
+
+  // Revision A stalls below 4 free slots in either waiter bank. Revision B
+  // stalls below 8 while a fill for the slice is pending.
+  function automatic int waiter_free_min(bit revision_b, bit fill_pending);
+    return revision_b && fill_pending ? STALL_FREE_MIN_FILL : STALL_FREE_MIN;
+  endfunction
+
+  function automatic bit slice_stall(bit revision_b, int used, int bank0_free, int bank1_free, bit fill_pending,
+                                     bit age_drain);
+    int free_min;
+    free_min = waiter_free_min(revision_b, fill_pending);
+    return bank0_free < free_min || bank1_free < free_min || WINDOW_DEPTH - used < STALL_FREE_MIN || age_drain;
+  endfunction
+
+  // The stall bit of STATUS is registered from the same next-state values
+  // as the other fields, so one read must agree with the rule.
+  function automatic string slice_status_problem(bit revision_b, logic [31:0] value);
+    bit expected;
+    expected = slice_stall(revision_b, int'(value[7:0]), int'(value[16:8]), int'(value[25:17]), value[27], value[28]);
+    if (value[26] === expected)
+      return "";
+    return $sformatf("STATUS %h shows stall %0d with %0d entries, %0d and %0d free slots, fill pending %0d and age drain %0d, revision %s expects %0d",
+                     value, value[26], value[7:0], value[16:8], value[25:17], value[27], value[28],
+                     revision_b ? "B" : "A", expected);
+  endfunction
 
   function automatic string slice_register_name(logic [7:0] address);
     case (address)

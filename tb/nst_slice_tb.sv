@@ -222,6 +222,9 @@ module nst_slice_tb;
     bit dropped;
     int records;
     longint last_arrival;
+    longint filled;
+    longint first_record;
+    longint last_record;
   } stage_t;
 
   stage_t stages[STAGING_LINES];
@@ -236,6 +239,8 @@ module nst_slice_tb;
   int drain_credits = 0;
   int drain_percent = 100;
   longint drain_hold_until = 0;
+  int record_latency = -1;
+  bit revision_b = 0;
 
   // counts since the last counter clear
   longint count_requests = 0;
@@ -516,6 +521,11 @@ module nst_slice_tb;
     if (waiter.arrived >= stage.last_arrival)
       error($sformatf("records of staging line %0d not newest first", drain_stage));
     stages[drain_stage].last_arrival = waiter.arrived;
+    if (stage.records == 0)
+      stages[drain_stage].first_record = cycle;
+    stages[drain_stage].last_record = cycle;
+    if (record_latency < 0)
+      record_latency = int'(cycle - stage.filled);
     stages[drain_stage].records++;
     waiters.delete(key);
     key_used[key] = 0;
@@ -572,6 +582,7 @@ module nst_slice_tb;
     stages[stage].dropped = dropped;
     stages[stage].records = 0;
     stages[stage].last_arrival = 64'h7FFF_FFFF_FFFF_FFFF;
+    stages[stage].filled = cycle;
     fill_valid <= 1'b1;
     fill_slot <= 7'(slot);
     fill_line <= line;
@@ -757,7 +768,13 @@ module nst_slice_tb;
 
   // registers
   task automatic read_register(logic [7:0] address, output logic [31:0] value);
+    string problem;
     ring.read_register(station, address, value);
+    if (address == SLICE_STATUS) begin
+      problem = slice_status_problem(revision_b, value);
+      if (problem != "")
+        error(problem);
+    end
   endtask
 
   task automatic write_register(logic [7:0] address, logic [31:0] value);
@@ -962,6 +979,184 @@ module nst_slice_tb;
     wait_quiet();
     $display("NOTE stall cycles %0d", count_stall);
     check_counters("long drain");
+  endtask
+
+  // until the records of one burst, or of every burst for -1, are taken
+  task automatic wait_lines_out(int burst);
+    bit busy;
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      busy = record_queue.size() != 0;
+      foreach (waiters[key])
+        busy |= burst < 0 || waiters[key].burst == burst;
+      foreach (stages[stage])
+        busy |= stages[stage].busy;
+      waited++;
+    end while (busy && waited < 3000);
+    if (busy)
+      error($sformatf("records of burst %0d still owed after %0d cycles", burst, waited));
+    repeat (8) @(posedge clk);
+  endtask
+
+  // Bank 0 holds between 4 and 7 free slots and bank 1 many more when the
+  // fill of a list held wholly in bank 1 arrives under full intake, so every
+  // request that the walk overlaps goes to bank 0. A fill waits on waiter
+  // allocation when any of its records leaves the slice after its due cycle
+  // while the slice holds a drain credit. The first record is due
+  // record_latency cycles after the fill tag at the slice's pins (the latency
+  // of the calibration fill on an idle slice), and each further record one
+  // cycle after the one before it. A lost allocation shows as a record that
+  // does not match its request, or a request that is never answered, which
+  // the monitors and wait_quiet report.
+  task automatic fill_margin_case(int free, output int wait_cycles, output int bank0_floor);
+    logic [39:0] group_h;
+    logic [39:0] group_g;
+    logic [39:0] group_p;
+    logic [31:0] status;
+    logic [31:0] stall_fill_before;
+    logic [31:0] stall_fill_after;
+    fill_job_t held;
+    stage_t walked;
+    int slot;
+    int burst_h;
+    int burst_g;
+    int list_h;
+    int list_g;
+    int stage;
+    int credit_short;
+    longint requests_before;
+    longint requests_during;
+    int late_first;
+    int gaps;
+    logic [31:0] status_walk;
+
+    // both credits spent and their fills drained, so the banks are even
+    credit_allow = 0;
+    fill_enable = 1;
+    spend_credits();
+    wait_lines_out(-1);
+
+    // With no drain each request takes the bank with more free slots, bank 0
+    // on a tie, so even places go to bank 0 and odd places to bank 1.
+    group_h = make_group({6'h01, rng.next()});
+    group_g = make_group({6'h02, rng.next()});
+    group_p = make_group({6'h03, rng.next()});
+    list_g = 96;
+    list_h = BANK_SLOTS - free - list_g;
+    for (int index = 0; index < BANK_SLOTS - free; index++) begin
+      push_request(group_p, 2'd0);
+      push_request(index < list_h ? group_h : group_g, 2'd0);
+    end
+    wait_arrivals_stop(10);
+
+    // list h drains from bank 1 with no intake
+    credit_allow = 1;
+    wait_group_popped(group_h, slot, burst_h);
+    wait_lines_out(burst_h);
+    expect_register(SLICE_STATUS, slice_status_value(2, free, free + list_h, 0, 0, 0),
+                    $sformatf("bank 0 at %0d free slots", free));
+
+    // list g pops with its fill held
+    fill_enable = 0;
+    credit_allow = 1;
+    wait_group_popped(group_g, slot, burst_g);
+    foreach (fill_jobs[index])
+      if (fill_jobs[index].slot == slot) begin
+        held = fill_jobs[index];
+        fill_jobs.delete(index);
+        break;
+      end
+    read_register(SLICE_STALL_FILL_CYCLES, stall_fill_before);
+
+    // the fill arrives once the intake runs
+    requests_before = count_requests;
+    repeat (40)
+      push_request(group_p, 2'd0);
+    while (count_requests < requests_before + 2)
+      @(posedge clk);
+    fill_front.push_back(held);
+    requests_before = count_requests;
+    stage = -1;
+    credit_short = 0;
+
+    // one STATUS read lands inside the walk, where the two rules differ
+    fork
+      read_register(SLICE_STATUS, status_walk);
+      begin
+        while (stage < 0 || stages[stage].busy) begin
+          @(posedge clk);
+          if (stage < 0)
+            foreach (stages[index])
+              if (stages[index].busy && stages[index].burst == burst_g)
+                stage = index;
+          if (stage >= 0 && stages[stage].busy && drain_credits == 0)
+            credit_short++;
+        end
+        walked = stages[stage];
+        requests_during = count_requests - requests_before;
+      end
+    join
+    if (status_walk[27] !== 1'b1)
+      error($sformatf("STATUS %h read during the walk shows no fill pending", status_walk));
+    repeat (20) @(posedge clk);
+
+    // Nothing frees bank 0 while list p waits in the window, so bank 0
+    // now reads the lowest free count that the walk left it.
+    read_register(SLICE_STATUS, status);
+    read_register(SLICE_STALL_FILL_CYCLES, stall_fill_after);
+    bank0_floor = int'(status[16:8]);
+    late_first = int'(walked.first_record - walked.filled) - record_latency;
+    gaps = int'(walked.last_record - walked.first_record) - (walked.records - 1);
+    wait_cycles = late_first + gaps;
+    $display("NOTE fill margin, bank 0 at %0d free: records %0d, first record after %0d cycles (idle %0d), %0d gap cycles, %0d requests taken during the walk, bank 0 floor %0d, %0d stall cycles with the fill pending",
+             free, walked.records, walked.first_record - walked.filled, record_latency, gaps, requests_during,
+             bank0_floor, stall_fill_after - stall_fill_before);
+    if (walked.records != list_g)
+      error($sformatf("fill of list g sent %0d records, expected %0d", walked.records, list_g));
+    if (credit_short != 0)
+      error($sformatf("the slice ran out of drain credits in %0d cycles of the walk", credit_short));
+    if (wait_cycles != 0)
+      error($sformatf("bank 0 at %0d free slots: the fill waited %0d cycles (%0d before its first record, %0d gaps)",
+                      free, wait_cycles, late_first, gaps));
+
+    // In revision A the stall rises only below 4 free slots, so the three
+    // requests in flight take bank 0 to 0. In revision B it rises in the
+    // cycle after the fill tag, and at most the requests in flight follow.
+    if (revision_b && bank0_floor < free - STALL_LAG)
+      error($sformatf("bank 0 at %0d free slots fell to %0d under the fill, revision B expects at least %0d", free,
+                      bank0_floor, free - STALL_LAG));
+    if (!revision_b && bank0_floor != 0)
+      error($sformatf("bank 0 at %0d free slots fell to %0d under the fill, revision A expects 0", free, bank0_floor));
+
+    credit_allow = -1;
+    fill_enable = 1;
+    wait_quiet();
+  endtask
+
+  task automatic test_fill_margin();
+    int wait_cycles;
+    int wait_total;
+    int floor;
+    int floor_lowest;
+    record_latency = -1;
+    start_slice(1);
+    clear_counters();
+    credit_delay_min = 1;
+    credit_delay_max = 2;
+    fill_delay_min = 4;
+    fill_delay_max = 8;
+    wait_total = 0;
+    floor_lowest = BANK_SLOTS;
+    for (int free = STALL_FREE_MIN; free < STALL_FREE_MIN_FILL; free++) begin
+      fill_margin_case(free, wait_cycles, floor);
+      wait_total += wait_cycles;
+      floor_lowest = floor < floor_lowest ? floor : floor_lowest;
+    end
+    $display("FIGURE slice_fill_wait_cycles %0d", wait_total);
+    $display("FIGURE slice_fill_bank_floor %0d", floor_lowest);
+    check_counters("fill margin");
   endtask
 
   task automatic test_merge();
@@ -1633,36 +1828,67 @@ module nst_slice_tb;
     check_counters("random");
   endtask
 
+  // stimulus settings as each test expects them at its start
+  function automatic void default_settings();
+    credit_allow = -1;
+    credit_delay_min = 1;
+    credit_delay_max = 3;
+    fill_enable = 1;
+    fill_delay_min = 4;
+    fill_delay_max = 20;
+    fill_window = 1;
+    fill_percent = 100;
+    drain_percent = 100;
+    drain_hold_until = 0;
+    age_epoch = 127;
+  endfunction
+
   // run
   initial begin
     int slice;
+    string names[$];
+    int start;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("slice=%d", slice))
       slice = seed % SLICES;
+    revision_b = slice_revision_b();
     slice_id = 2'(slice);
     station = slice + 1;
     ring.first_station = station;
     ring.last_station = station;
-    rng = new(seed * 7919 + test.len());
-    $display("NOTE slice bench test=%s seed=%0d slice=%0d", test, seed, slice);
 
-    case (test)
-      "workload": test_workload();
-      "window_stall": test_window_stall();
-      "waiter_stall": test_waiter_stall();
-      "long_drain": test_long_drain();
-      "merge": test_merge();
-      "sort": test_sort();
-      "fill_drop": test_fill_drop();
-      "age": test_age();
-      "ring": test_ring();
-      "reset_idle": test_reset_idle();
-      "random": test_random();
-      default: error($sformatf("unknown test %s", test));
-    endcase
+    // a comma-separated list runs its tests one after another
+    start = 0;
+    for (int index = 0; index <= test.len(); index++)
+      if (index == test.len() || test[index] == ",") begin
+        names.push_back(test.substr(start, index - 1));
+        start = index + 1;
+      end
+
+    foreach (names[index]) begin
+      default_settings();
+      rng = new(seed * 7919 + names[index].len());
+      $display("NOTE slice bench test=%s seed=%0d slice=%0d revision %s", names[index], seed, slice,
+               revision_b ? "B" : "A");
+      case (names[index])
+        "workload": test_workload();
+        "window_stall": test_window_stall();
+        "waiter_stall": test_waiter_stall();
+        "fill_margin": test_fill_margin();
+        "long_drain": test_long_drain();
+        "merge": test_merge();
+        "sort": test_sort();
+        "fill_drop": test_fill_drop();
+        "age": test_age();
+        "ring": test_ring();
+        "reset_idle": test_reset_idle();
+        "random": test_random();
+        default: error($sformatf("unknown test %s", names[index]));
+      endcase
+    end
 
     errors += ring.errors;
     $display("FIGURE cycles %0d", cycle);

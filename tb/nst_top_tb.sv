@@ -179,11 +179,21 @@ module nst_top_tb;
   longint cycle = 0;
   random_source rng;
   bit checking = 0;
+  bit revision_b = 0;
 
   function automatic void error(string text);
     errors++;
     if (errors <= 40)
       $display("ERROR %0t cycle %0d: %s", $time, cycle, text);
+  endfunction
+
+  function automatic void check_status(string where, logic [4:0][31:0] values);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      string problem;
+      problem = slice_status_problem(revision_b, values[slice + 1]);
+      if (problem != "")
+        error($sformatf("%s: slice%0d %s", where, slice, problem));
+    end
   endfunction
 
   // reference state
@@ -835,6 +845,7 @@ module nst_top_tb;
     longint slice_requests;
     for (int address = 2; address <= int'(SLICE_AGE_DRAINS); address++)
       ring.read_all(8'(address), values[address]);
+    check_status(where, values[SLICE_STATUS]);
 
     compare(where, 0, PF_INVALIDATE, values[PF_INVALIDATE][0], 0);
     compare(where, 0, TOP_REQUESTS, values[TOP_REQUESTS][0], count_requests);
@@ -1514,6 +1525,7 @@ module nst_top_tb;
         push(slice, {fresh_group(slice, taken), 2'(rng.next())});
     repeat (300) @(posedge clk);
     ring.read_all(SLICE_STATUS, status);
+    check_status("full windows", status);
     for (int slice = 0; slice < SLICES; slice++) begin
       int used;
       used = int'(status[slice + 1][7:0]);
@@ -2013,6 +2025,7 @@ module nst_top_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng = new(seed * 104729 + test.len());
+    revision_b = slice_revision_b();
     foreach (slot_used[port, slot])
       slot_used[port][slot] = 0;
     memory = new();
@@ -2020,7 +2033,7 @@ module nst_top_tb;
     predictor = new();
     prefetch = new();
     prefetch_ever_on = 1;
-    $display("NOTE top bench test=%s seed=%0d", test, seed);
+    $display("NOTE top bench test=%s seed=%0d revision %s", test, seed, revision_b ? "B" : "A");
 
     case (test)
       "workload": test_workload();
