@@ -756,8 +756,9 @@ begin
     window[position] := new_entry;
   endif;
 
-  -- stall from next-state counts, fill pending included
-  if REVISION_B & fill_pending() then
+  -- stall from next-state counts, fill pending included, which holds
+  -- through the cycle that reads the last record of a walk
+  if REVISION_B & (fill_pending() | drain_reads) then
     threshold := WAITER_MARGIN_FILL;
   else
     threshold := WAITER_MARGIN;
