@@ -101,6 +101,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--design", help="design file, designs/LEVEL.json by default")
     parser.add_argument("--hints")
     parser.add_argument("--golden", metavar="NETLIST")
     parser.add_argument("--out", required=True)
@@ -137,7 +138,7 @@ def main():
             fail(f"no hints.lec in {args.hints}")
     case = pathlib.Path(args.case) if args.case else None
 
-    design = json.loads(pathlib.Path(f"designs/{args.level}.json").read_text())
+    design = json.loads(pathlib.Path(args.design or f"designs/{args.level}.json").read_text())
     blocks = {}
     for item in args.block:
         name, view = item.split("=", 1)
