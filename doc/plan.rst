@@ -509,8 +509,38 @@ The mean cell area assumes a netlist of about one flop in nine at 0.36 um2 and
 small gates of about 0.055 um2 otherwise. The column and the band are sized by
 the macros and the wires rather than by their cells.
 
-The outline as placed and routed follows from trial synthesis and the first
-global routes, as recorded in the run records.
+The outline was fixed at RTL freeze from the slice of trial synthesis and the
+height of the prefetch buffer halves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - derivation
+   * - slice
+     - 119.88 x 145.80 um (17,478 um2), 60,563 cells after synthesis at 58.0%
+       of the core, so at most 17,500 um2
+   * - slice array
+     - two slices, an 11.8 um channel and 2 um halos give 255.56 x 307.40 um
+   * - south band
+     - the 46.8 um buffer halves, their halos and 2 um give 52.8 um
+   * - core
+     - 360.2 um tall with the band, 288.2 um wide at 1.25
+   * - west column
+     - the rest of the width, 32.6 um
+   * - die
+     - about 290.3 x 362.4 um with the core margins, 105,200 um2, so at most
+       107,000 um2
+
+The top's own cells and macros of run 38's netlist use the own area of that
+outline to 55% at the start, so the band's height, not the 60% of the
+specification, sets it. The top did not route at the frozen outline. Three
+floorplans were tried in it (runs 18, 39 and 40): the 2,048 response wires
+between the staging lines and the port registers overflowed global routing by
+272,028 to 2,166,754 at the corner where the 33 um column meets the band. The
+top is therefore built at the outline below, which the slices and the
+column's wires set, and the die-area goal and the 60% utilization stand open.
 
 .. list-table::
    :header-rows: 1
@@ -522,17 +552,16 @@ global routes, as recorded in the run records.
      - 119.88 x 145.80 um, 60,563 cells after synthesis, 58.0% at the start
        and 65.0% routed
    * - west column
-     - 60 um. At 33 um the top's global route overflowed by 272,028, because
-       the staging lines, response buffers and their 2,048 response wires
-       share it with the 2,408 traversal pins
+     - 60 um, which carries the response wires with an overflow of 1,038
+       before repair (run 38)
    * - prefetch buffer halves
      - 30 um apart, for the fill bus and the read data between them
    * - slice channels
      - 11.8 um
    * - die
-     - 317.736 x 396.900 um, a ratio of 1.249
+     - 317.736 x 396.900 um (126,107 um2), a ratio of 1.249
    * - top's own utilization
-     - 25.4% of the own area at the start and 34.3% routed. The column is
+     - 26.2% of the own area at the start and 34.9% routed. The column is
        sized by its wires, not by its cells, so the specification's 60% is not
        met
 
@@ -582,16 +611,18 @@ so the limit is shared.
      - share
      - path
    * - ``nst_top``
-     - 1.5%
+     - 2.0%
      - from the M7 straps, fed where the chip's M8 straps cross them, to the
        slices' M6 supply pins and the top's own cells
    * - ``nst_slice``
-     - 1.0%
+     - 0.5%
      - from the M6 supply pins to the slice's cells and macros
 
-The top takes the larger share because it carries the current of all four
-slices as well as its own. The chip's M8 straps are taken to cross the top's
-M7 straps every 20 um.
+The shares were set at RTL freeze from the slice's measured drop of 0.41% on
+each rail, which leaves the slice a margin of a fifth of its share and gives
+the top the rest of the 2.5%. The top carries the current of all four slices
+as well as its own. The chip's M8 straps are taken to cross the top's M7
+straps every 20 um.
 
 For the IR analysis each 256x64 or 128x64 macro counts 4 mW and each 64x256
 counts 7 mW. A slice's macros count 12 mW, the top's own 18 mW and the whole
