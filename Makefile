@@ -266,6 +266,10 @@ images: build/nst_slice/place/done build/nst_top/place/done
 	    > build/$$level/final/image.log 2>&1 || { tail -20 build/$$level/final/image.log; exit 1; }; \
 	  convert doc/images/$${level}_routed.png -colors 16 doc/images/$${level}_routed.png; \
 	done
+	$(KLAYOUT) -zz -rd in_def=build/nst_top/place/nst_top.def -rd lefs="$(kit_lefs) $(macro_lefs_nst_top)" \
+	  -rd out=doc/images/nst_top_floorplan.png -r scripts/unit_map.py > build/nst_top/place/floorplan_image.log 2>&1 \
+	  || { tail -20 build/nst_top/place/floorplan_image.log; exit 1; }
+	convert doc/images/nst_top_floorplan.png -colors 32 doc/images/nst_top_floorplan.png
 
 # the top's feed points follow its routed M7 straps
 power-sources: build/nst_top/route/done
