@@ -29,7 +29,7 @@ proc clock_step {} {
   # both corners are loaded, so hold is repaired at each
   repair_design
   repair_timing -setup
-  repair_timing -hold
+  repair_timing -hold -hold_margin [hold_margin]
   detailed_placement
   check_placement -verbose
 

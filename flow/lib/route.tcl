@@ -41,7 +41,7 @@ proc groute_step {} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  repair_timing -hold
+  repair_timing -hold -hold_margin [hold_margin]
   detailed_placement
   global_route -end_incremental -congestion_report_file [clear_report [file join $dir congestion_repaired.rpt]]
   set overflow [overflow_count [file join $dir congestion_repaired.rpt]]
@@ -75,7 +75,7 @@ proc route_step {} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  repair_timing -hold
+  repair_timing -hold -hold_margin [hold_margin]
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc [clear_report [file join $dir drc.rpt]] -verbose 1

@@ -78,3 +78,12 @@ proc stage_parasitics {stage} {
     estimate_parasitics -placement
   }
 }
+
+# slack that a level's repairs aim for, in ps
+proc hold_margin {} {
+  expr {[info exists ::hold_margin] ? $::hold_margin : 0.0}
+}
+
+proc setup_margin {} {
+  expr {[info exists ::setup_margin] ? $::setup_margin : 0.0}
+}

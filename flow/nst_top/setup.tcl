@@ -117,6 +117,14 @@ proc ideal_clock_adjust {} {
   set_clock_latency [expr {-$slice_insertion_mean}] [ideal_clock_pins]
 }
 
+# hold repair
+# hold at the top reads 2.9 ps with no margin (run 38), and revision B brings new
+# slice views, so the top's repairs aim for 10 ps
+set hold_margin 10.0
+# the hold cells take setup slack back, so the rounds on routed wires aim for
+# 10 ps of setup as well
+set setup_margin 10.0
+
 # routing
 # M1 carries the cells' own pins, and signal wires start on M2
 set clock_layers M4-M7
