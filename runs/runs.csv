@@ -37,3 +37,6 @@ run,level,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_ar
 36,nst_top,fill handshake from registered line counts; repair rounds on routed wires,route,0.013,0.000,0.007,2100,0,14951.7,124570.5,71.4,7.4,top_closure.rst
 37,nst_top,intake and fill tag registers loaded on ready,route,-0.009,-0.047,0.003,-,0,16270.7,124570.5,72.5,8.5,top_closure.rst
 38,nst_top,as run 37 with clock repeaters every 80 um and single-width clock wires,route,0.008,0.000,0.003,679,0,15027.9,124570.5,71.5,7.3,top_closure.rst
+39,nst_top,frozen outline; staging fenced beside the buffer halves; pins grouped by port,place,-0.229,-51.844,-0.299,2166754,-,-,104095.1,-,-,top_outline.rst
+40,nst_top,frozen outline; staging fenced under the column; buffer halves east of it,place,-0.182,-10.590,-0.291,1741194,-,13921.3,104095.1,84.4,8.6,top_outline.rst
+41,nst_top,as run 38 with repairs aimed at 10 ps of hold and routed rounds at 10 ps of setup,route,0.011,0.000,0.012,749,0,15535.2,124570.5,71.9,6.9,top_hold_margin.rst
