@@ -711,6 +711,12 @@ stall path back to the top's intake. Revision A is built for it:
 * the stall path keeps at least 15% of the period (143 ps) as slack after
   placement.
 
+The allocator's centre lies among its free-list flops, about 150 um from the
+free-count, fill-pending and stall registers at the waiter macros' pins. Wired
+where they stood, the spares missed setup by 59.6 ps, so the change moves the
+seven spares that it uses beside the stall logic and sizes them up. The other
+spares stay in place.
+
 The floorplan, the clock tree and the placement are frozen, except that at
 most 300 cells may be added or moved in each slice. A flop that the change
 adds joins an existing clock leaf and scan chain. The change is one script on
