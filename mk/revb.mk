@@ -80,6 +80,37 @@ $(REVB_DIR)/nst_slice/timing.txt: $(REVB_DIR)/nst_slice/eco/done constraints/nst
 	$(call revb_timing,revb,shift)
 	cat $(foreach name,reva revb,$(foreach mode,func shift,$(REVB_DIR)/nst_slice/timing/$(name)_$(mode).txt)) > $@
 
+# revision B's slice views, written by the abstract stage of revision A from revision B's routed slice
+# The stage reads its database from the route folder and writes its SPEF there, so revision B's routed
+# slice is copied into a route folder of its own, and the final folder stays as the ECO left it.
+REVB_VIEWS := $(REVB_DIR)/nst_slice/abstract
+revb_slice_views := $(REVB_VIEWS)/nst_slice.lef $(foreach process,SS TT FF,$(REVB_VIEWS)/nst_slice_$(process).lib $(REVB_VIEWS)/insertion_$(process).txt)
+
+.PHONY: revb-slice-views
+.PRECIOUS: $(REVB_VIEWS)/inputs.sha256
+
+revb-slice-views: $(REVB_VIEWS)/done
+	@cat $(REVB_VIEWS)/comparison.txt
+
+$(REVB_VIEWS)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ $(PNR) -version; sha256sum $(REVB_DIR)/nst_slice/final/nst_slice.odb constraints/nst_slice_func.sdc $(flow_lib) \
+	    flow/nst_slice/setup.tcl flow/nst_slice/abstract.tcl scripts/compare_views.py; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REVB_VIEWS)/done: $(REVB_VIEWS)/inputs.sha256
+	@rm -f $@
+	mkdir -p $(REVB_DIR)/nst_slice/route
+	cp $(REVB_DIR)/nst_slice/final/nst_slice.odb $(REVB_DIR)/nst_slice/route/nst_slice.odb
+	for corner in slow typical fast; do \
+	  BUILD_DIR=$(REVB_DIR) CORNER=$$corner VIEW_STAGE=route $(PNR_RUN) flow/nst_slice/abstract.tcl > $(@D)/$$corner.log 2>&1 \
+	    || { tail -40 $(@D)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/compare_views.py build/nst_slice/abstract $(@D) > $(@D)/comparison.txt || { cat $(@D)/comparison.txt; exit 1; }
+	touch $@
+
+$(revb_slice_views): $(REVB_VIEWS)/done ;
+
 clean-revb:
 	rm -rf $(REVB_DIR)
 
