@@ -111,6 +111,58 @@ $(REVB_VIEWS)/done: $(REVB_VIEWS)/inputs.sha256
 
 $(revb_slice_views): $(REVB_VIEWS)/done ;
 
+# revision B's top: revision A's routed top as it is, with revision B's slice views and layout
+# The copies keep revision A's folders, so that the scripts of the checks read them under REVB_DIR.
+REVB_TOP := $(REVB_DIR)/nst_top
+revb_top_files := final/nst_top.def final/nst_top.odb final/nst_top.v route/nst_top.odb route/nst_top.spef synth/synth.v
+
+.PHONY: revb-top
+.PRECIOUS: $(REVB_TOP)/inputs.sha256 $(REVB_TOP)/final/gds.sha256
+
+revb-top: $(REVB_TOP)/final/nst_top.gds $(REVB_TOP)/timing.txt
+	@cat $(REVB_TOP)/timing.txt
+
+$(REVB_TOP)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(addprefix build/nst_top/,$(revb_top_files)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(REVB_TOP)/copy.done: $(REVB_TOP)/inputs.sha256
+	@rm -f $@
+	for file in $(revb_top_files); do \
+	  mkdir -p $(REVB_TOP)/$$(dirname $$file) && cp build/nst_top/$$file $(REVB_TOP)/$$file || exit 1; \
+	done
+	sed 's| build/nst_top/| |' $< | (cd $(REVB_TOP) && sha256sum --check --quiet)
+	touch $@
+
+$(REVB_TOP)/final/gds.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(REVB_DIR)/nst_slice/final/nst_slice.gds scripts/merge_gds.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+revb_top_lefs = $(filter-out build/nst_slice/abstract/nst_slice.lef,$(macro_lefs_nst_top)) $(REVB_VIEWS)/nst_slice.lef
+
+$(REVB_TOP)/final/nst_top.gds: $(REVB_TOP)/copy.done $(REVB_TOP)/final/gds.sha256 $(REVB_VIEWS)/done
+	$(KLAYOUT) -zz -rd in_def=$(@D)/nst_top.def -rd top=nst_top -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd lefs="$(kit_lefs) $(revb_top_lefs)" -rd gds="$(kit_gds) $(REVB_DIR)/nst_slice/final/nst_slice.gds" -rd allow_empty='fake.*' \
+	  -rd out=$@ -r scripts/merge_gds.py > $(@D)/merge.log 2>&1 || { tail -20 $(@D)/merge.log; exit 1; }
+	@tail -1 $(@D)/merge.log
+
+# setup and hold of the top alone, on each revision's slice views, and the paths from the slices' stall pins
+revb_top_timing = BUILD_DIR=$(3) TIMING_ODB=$(3)/nst_top/final/nst_top.odb TIMING_SPEF=$(3)/nst_top/route/nst_top.spef \
+  TIMING_NAME=$(1) TIMING_OUT=$(REVB_TOP)/timing/$(1)_$(2).txt SDC_FILE=constraints/nst_top_$(2).sdc \
+  $(PNR_RUN) flow/nst_top/revb_timing.tcl > $(REVB_TOP)/timing/$(1)_$(2).log 2>&1 \
+  || { tail -20 $(REVB_TOP)/timing/$(1)_$(2).log; exit 1; }
+
+$(REVB_TOP)/timing.txt: $(REVB_TOP)/copy.done $(REVB_VIEWS)/done constraints/nst_top_func.sdc constraints/nst_top_shift.sdc \
+  flow/nst_top/revb_timing.tcl
+	@mkdir -p $(REVB_TOP)/timing
+	$(call revb_top_timing,reva,func,build)
+	$(call revb_top_timing,reva,shift,build)
+	$(call revb_top_timing,revb,func,$(REVB_DIR))
+	$(call revb_top_timing,revb,shift,$(REVB_DIR))
+	cat $(foreach name,reva revb,$(foreach mode,func shift,$(REVB_TOP)/timing/$(name)_$(mode).txt)) > $@
+
 clean-revb:
 	rm -rf $(REVB_DIR)
 
