@@ -84,6 +84,23 @@ module nst_return_xbar (
   logic [3:0][15:0]        port_stage;
   logic [3:0][3:0][15:0]   pick_stage;
 
+  logic [3:0]              park_valid;
+  logic [3:0][29:0]        park_entry;
+  logic [3:0][15:0]        park_stage;
+  logic [3:0]              park_line_open;
+  logic [3:0][3:0]         park_candidate;
+  logic [3:0][3:0]         park_grant;
+  logic [3:0]              park_any;
+  logic [3:0]              park_take;
+  logic [3:0]              park_leave;
+  logic [3:0]              offer_taken;
+  logic [3:0]              offer_ok;
+  logic [3:0]              offer_take;
+  logic [3:0][29:0]        offer_record;
+  logic [3:0][15:0]        offer_port_stage;
+  logic [3:0][29:0]        park_record;
+  logic [3:0][15:0]        park_port_stage;
+
   // staging lines: the lowest open line is reserved as the fill is accepted and written one
   // cycle later; the register of free lines clears a reserved line one cycle late, from the
   // registered pick, so that the reservation from the fill port reaches only one register
@@ -169,6 +186,8 @@ module nst_return_xbar (
         offer_entry[slice] = queue_entry[slice][read_pointer[slice]];
       end
       offer_nodata[slice] = offer_valid[slice] & offer_entry[slice][NODATA];
+      // the last record of the parked record's line waits until the parked record has left
+      offer_ok[slice] = offer_valid[slice] & !offer_entry[slice][NODATA] & !(park_valid[slice] & park_line_open[slice] & offer_entry[slice][LAST]);
       offer_stage[slice] = 16'h0001 << offer_entry[slice][STAGE_HI:STAGE_HI-3];
     end
   end
@@ -177,10 +196,11 @@ module nst_return_xbar (
   // entry write enables do not wait for the port choice
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      queue_pop[slice] = offer_nodata[slice];
+      offer_taken[slice] = 1'b0;
       for (int port = 0; port < 4; port++) begin
-        queue_pop[slice] = queue_pop[slice] | port_grant[port][slice];
+        offer_taken[slice] = offer_taken[slice] | port_grant[port][slice];
       end
+      queue_pop[slice] = (park_valid[slice] & !park_leave[slice]) ? (offer_nodata[slice] | offer_taken[slice]) : offer_valid[slice];
     end
   end
 
@@ -225,7 +245,9 @@ module nst_return_xbar (
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       for (int slice = 0; slice < 4; slice++) begin
-        candidate[port][slice] = offer_valid[slice] & !offer_entry[slice][NODATA] & (offer_entry[slice][PORT_HI:PORT_HI-1] == port[1:0]);
+        candidate[port][slice] = offer_ok[slice] & (offer_entry[slice][PORT_HI:PORT_HI-1] == port[1:0]);
+        park_candidate[port][slice] = park_valid[slice] & (park_entry[slice][PORT_HI:PORT_HI-1] == port[1:0]);
+        park_stage[slice] = 16'h0001 << park_entry[slice][STAGE_HI:STAGE_HI-3];
       end
     end
   end
@@ -237,22 +259,85 @@ module nst_return_xbar (
       .clk     (clk),
       .rst_n   (rst_n),
       .request (candidate[port]),
-      .advance (port_take[port]),
+      .advance (offer_take[port]),
       .grant   (slice_grant[port])
+    );
+
+    // parked records are older than every offered one and go first, round-robin among the slices;
+    // their requests and grant come from registers alone
+    nst_top_rr #(
+      .WIDTH(4)
+    ) u_park_rr (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (park_candidate[port]),
+      .advance (park_take[port]),
+      .grant   (park_grant[port])
     );
   end
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      port_take[port] = pick_open[port] & (|candidate[port]);
-      port_grant[port] = pick_open[port] ? slice_grant[port] : 4'h0;
-      port_record[port] = '0;
-      port_stage[port] = '0;
+      park_any[port] = |park_candidate[port];
+      park_take[port] = pick_open[port] & park_any[port];
+      offer_take[port] = pick_open[port] & !park_any[port] & (|candidate[port]);
+      port_take[port] = park_take[port] | offer_take[port];
+      port_grant[port] = (pick_open[port] & !park_any[port]) ? slice_grant[port] : 4'h0;
+      offer_record[port] = '0;
+      offer_port_stage[port] = '0;
+      park_record[port] = '0;
+      park_port_stage[port] = '0;
       for (int slice = 0; slice < 4; slice++) begin
         if (slice_grant[port][slice]) begin
-          port_record[port] = port_record[port] | offer_entry[slice];
-          port_stage[port] = port_stage[port] | offer_stage[slice];
+          offer_record[port] = offer_record[port] | offer_entry[slice];
+          offer_port_stage[port] = offer_port_stage[port] | offer_stage[slice];
         end
+        if (park_grant[port][slice]) begin
+          park_record[port] = park_record[port] | park_entry[slice];
+          park_port_stage[port] = park_port_stage[port] | park_stage[slice];
+        end
+      end
+      port_record[port] = park_any[port] ? park_record[port] : offer_record[port];
+      port_stage[port] = park_any[port] ? park_port_stage[port] : offer_port_stage[port];
+    end
+  end
+
+  // one parking register per slice: while it is empty or being left, the offered record leaves the
+  // queue in any case, to a port or into the register, so that the record behind it is offered in the
+  // next cycle; the parked records' port choice comes from registers, so this needs no late grant.
+  // A parked record is older than everything in its queue, and the last record of its line waits
+  // until it has left, so a line's last record still reaches a record register after every other
+  // record of its line, and pick_hold keeps the line until they have all read it
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      park_leave[slice] = 1'b0;
+      for (int port = 0; port < 4; port++) begin
+        park_leave[slice] = park_leave[slice] | (park_take[port] & park_grant[port][slice]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_valid <= '0;
+    end else begin
+      for (int slice = 0; slice < 4; slice++) begin
+        if (!park_valid[slice] | park_leave[slice]) begin
+          park_valid[slice] <= offer_valid[slice] & !offer_entry[slice][NODATA] & !offer_taken[slice];
+        end
+      end
+    end
+  end
+
+  // the register loads whenever it is empty or being left, and its valid bit says whether it took
+  // a record. park_line_open: the parked record is not its line's last. The records behind it up to
+  // that last are of its line, and the last cannot leave while it is parked, so the flag needs no
+  // clearing before the parked record leaves
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      if (!park_valid[slice] | park_leave[slice]) begin
+        park_entry[slice] <= offer_entry[slice];
+        park_line_open[slice] <= !offer_entry[slice][LAST];
       end
     end
   end
@@ -360,5 +445,13 @@ module nst_return_xbar (
   stage_overrun: assert property (@(posedge clk) disable iff (!rst_n) !(write_valid & !(|write_pick)));
   record_overflow: assert property (@(posedge clk) disable iff (!rst_n) (drain_valid & {queue_valid[3][write_pointer[3]], queue_valid[2][write_pointer[2]], queue_valid[1][write_pointer[1]], queue_valid[0][write_pointer[0]]}) == 4'h0);
   port_collision: assert property (@(posedge clk) disable iff (!rst_n) (read_ports & pick_drain) == 4'h0);
+
+  // The hold on a parked line's last record assumes that a slice sends the records of one line
+  // back to back, so the record behind an open parked record is of the same line.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_park_check
+    park_same_line: assert property (@(posedge clk) disable iff (!rst_n)
+      (park_valid[slice] & park_line_open[slice] & offer_valid[slice]) |->
+      (!offer_entry[slice][NODATA] && (offer_entry[slice][STAGE_HI:STAGE_HI-3] == park_entry[slice][STAGE_HI:STAGE_HI-3])));
+  end
 
 endmodule
