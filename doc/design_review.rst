@@ -145,3 +145,59 @@ Two cases were checked and found to hold. The window loop closes only with
 low-Vt cells on its path, so the first placement measures the slice's Vt mix
 against the SLVT limit. The hit and request-to-burst latencies, counted through
 the planned registers, fit their limits.
+
+Parking registers of the record queues
+--------------------------------------
+
+After RTL freeze the fill rate stood at 0.913 lines per cycle against 0.95.
+A trace of the workload run showed that while ``l1_fill_ready`` was low the
+held staging lines waited mostly for their slice's walk of one record per
+cycle, which the top cannot change, and next for a record queue whose head
+was blocked at its port while records behind it had free ports. Each record
+queue at the top therefore gained one parking register. The change was read
+against the interface specification before it was built, by working its cases
+cycle by cycle and by a random testbench of the return crossbar alone (20,000
+to 60,000 cycles a run, with core resets, stalled ports and buffer reads).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P-1
+     - The message model's change added no mutation for its new guard, so a
+       later weakening of the staging assertion would pass unseen.
+     - low
+     - Mutation ``park_no_hold`` (the guard made true), which the model must
+       catch.
+     - ``make -C model mutations``
+   * - P-2
+     - The model's guard held back records without data behind an open
+       parked record, and the RTL does not. No reachable state differs,
+       because a walk ends before the next one starts.
+     - low
+     - The model's guard now takes only records with data, as the RTL does.
+     - Message model runs
+   * - P-3
+     - The hold on a parked line's last record is correct only because a
+       slice sends a line's records back to back, which neither the
+       interface specification nor a check stated.
+     - low
+     - The specification states the order, and an assertion
+       (``park_same_line``) checks that the record behind an open parked
+       record is of the same line and has data.
+     - Both benches, with the assertion
+
+The cases that held: several waiters of one line on one port and on several
+ports, a line's last record behind its parked record, records without data
+while a record is parked, a buffer read owning a port, a core holding
+``rsp_ready`` low, a core reset with a record parked, the credit count (at
+most six queued and one parked, none lost or returned twice), fairness of both
+round-robin choices, and the order of responses on a port, which may change
+and which the ports allow. The sentence that a record register loads only when
+the response buffer has space was wrong before the change as well, and was
+rewritten.

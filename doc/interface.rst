@@ -314,20 +314,39 @@ acceptance selects one of them through a single multiplexer.
 The fill takes the lowest free staging line as it is accepted, its tag goes to
 the slice at once, and its data is written one cycle later. The slice reads
 the burst record and walks the waiter list of that line at one record per
-cycle. Each record becomes a drain record to the top, which holds a queue of
-six records for each slice with credits back to the slice. For each port, the
-top chooses round-robin among the heads of the four slice queues, and takes a
-record into the port's record register only when the port's response buffer
-has space. The record's data is read from its staging line as it moves from
-that register into the response buffer.
+cycle, so the records of one line reach the top back to back, the one marked
+last at the end. Each record becomes a drain record to the top, which holds a
+queue of six records for each slice, with credits back to the slice, and one
+parking register for each slice.
+
+Each port has a record register, which takes a record when it is empty or
+when its record moves into the port's response buffer in the same cycle. A
+record moves on into the response buffer when the buffer is empty, or holds
+one response and no prefetch hit waits for the port, and no buffer read owns
+the port in that cycle. The record's data is read from its staging line as it
+moves. For each port, the top takes a parked record first, round-robin among
+the slices whose parking register holds a record for that port, and otherwise
+chooses round-robin among the heads of the four slice queues.
+
+A queue head that no port takes in a cycle moves into its slice's parking
+register when that register is empty or is emptied in the same cycle, so that
+the record behind it is offered in the next cycle. A record without data is
+never parked. While a record that is not its line's last is parked, the last
+record of that line is not offered. Responses on one port can therefore
+arrive in another order than the slice sent their records, which the ports
+allow. A credit returns to the slice for every record that leaves the queue,
+to a record register, as a record without data or into the parking register,
+so the top holds up to seven records of a slice.
 
 A staging line is freed when the record marked last enters its port's
 response buffer. A fill whose line has no waiters (a line in the burst's span
 with an empty list), or whose slot or line is not outstanding, sends one record
 without data, which frees the staging line when it is offered at the head of
-its queue. A staging line is therefore never freed while a record that reads
-it waits. The burst slot is freed after all lines of its burst have been
-filled.
+its queue. The last record of a line leaves its queue only after every other
+record of the line has left the parking register, and it holds its record
+register until those records have read the line, so a staging line is never
+freed while a record that reads it waits. The burst slot is freed after all
+lines of its burst have been filled.
 
 Prefetch
 --------
@@ -518,7 +537,7 @@ port                   width  dir  content
 ``drain_stage``        4      out  staging line
 ``drain_last``         1      out  last record of the staging line
 ``drain_nodata``       1      out  record that only frees the staging line
-``drain_credit``       1      in   one cycle per record that left the top's queue
+``drain_credit``       1      in   one cycle per record that left the top's queue (parking counts)
 ``ring_in_valid``      1      in   ring byte valid
 ``ring_in_data``       8      in   ring byte
 ``ring_out_valid``     1      out  ring byte valid

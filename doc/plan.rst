@@ -71,11 +71,13 @@ Top units
      - L1 request and fill registers, and the fill router that sends demand
        fills to staging and prefetch fills to the buffer
    * - ``nst_return_xbar``
-     - 16 staging lines of 512 bits, a queue of six drain records for each
-       slice with credits back to the slice, and for each port a round-robin
-       choice among the four queues and the prefetch hits. Four credits
+     - 16 staging lines of 512 bits, a queue of six drain records and one
+       parking register for each slice with credits back to the slice, and
+       for each port a round-robin choice among the parked records, then
+       among the four queue heads, and the prefetch hits. Four credits
        against a credit loop of five cycles held each slice to 0.8 records a
-       cycle and the workload to 0.857 fill lines a cycle; six gave 0.913
+       cycle and the workload to 0.857 fill lines a cycle, six gave 0.913,
+       and the parking registers 0.951
    * - ``nst_ring_station``
      - the top's ring station, first on the ring, with the top's registers
 
@@ -264,12 +266,20 @@ staging lines.
 
 Contention adds to this. In the workload run of seed 1 a line with four waiters
 was held for 19.8 cycles on average, 9.2 of them in the slice's fill tag queue.
-Only the head of each slice's record queue is offered to the ports, so a head
-that loses its port holds the records behind it, and four queue heads over four
-ports use about two thirds of the crossbar at 2.4 records per cycle. More drain
-credits alone did not change the rate. Offering the entry behind each head
-with eight credits reached 0.962 fill per cycle in simulation, but added about
-45 ps to the port choice in a trial synthesis, so it is not in the design.
+While ``l1_fill_ready`` was low, the held lines waited mostly for their own
+slice's walk (26.5 of 38 cycles in seed 1), which the top cannot shorten, and
+next for a queue head that had lost its port while the records behind it had
+free ports (9 to 11 cycles). More drain credits alone did not change the rate,
+to the cycle. Offering the entry behind each head as well reached 0.962 fill
+per cycle in simulation, but added about 45 ps to the port choice in a trial
+synthesis. Each slice's queue therefore has a parking register: a head that
+no port takes moves into it, and the next record is offered in the next cycle.
+Parked records go first at their ports through a second round-robin choice
+fed only from registers, and a line's last record waits while a record of its
+line is parked. This took the workload to 0.951, 0.960, 0.964, 0.969 and 0.970
+fill lines per cycle over seeds 1 to 5 (0.913, 0.932, 0.912, 0.944 and 0.937
+before), and to a mean of 0.964 over seeds 1 to 40, where 5 of the 40 seeds
+stay below 0.95 (lowest 0.922). It costs about 140 flops and 1,100 cells.
 
 The workload run includes such bursts and reports ``FIGURE fill_per_cycle``
 over lines of one to four waiters, and its goal is at least 0.95.
