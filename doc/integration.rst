@@ -2,185 +2,456 @@ Node streamer integration notes
 ===============================
 
 The node streamer ``nst_top`` is delivered as one hard block for each shader
-cluster. It contains four placed copies of the sort slice ``nst_slice`` and
-uses the metal layers M1 to M7. The chip connects the four traversal ports of
-the cluster's ray-tracing cores on the west edge, the L1 on the east edge, and
-the register ring, clocks, resets and scan on the south edge. The ports and
-their rules are given in the interface specification, section Top ports.
+cluster of the GPU, built in the ASAP7 PDK. It contains four placed copies of
+the hardened sort slice ``nst_slice`` (``u_slice0`` to ``u_slice3``, a 2 by 2
+array in the north-east of the block) and three SRAM macros of its own, and
+each slice holds three more. The chip connects the traversal ports of the
+cluster's four ray-tracing cores on the west edge, the L1 on the east edge,
+and the register ring, clocks, resets and scan on the south edge. What the
+ports carry and the rules of their handshakes are given in the interface
+specification, section Top ports.
 
-Outline and pins
-----------------
+Every figure below names the run of the run table, or the check, that made
+it. The slice's figures are those of slice run 34. The top's are those of top
+run 41 where that run recorded them, and otherwise name the earlier run that
+did. Run 41 was built from the RTL before the record
+queues gained their parking registers (the interface specification, section
+Fill and drain), so the top's figures will change when it is rebuilt. The
+SRAM macros have timing views for the typical corner only, derated by 10% at
+every corner, and no power model. Every timing, power and IR figure therefore
+rests on those models and is an estimate until characterized views replace
+them. The block is not signed off (see `Status`_).
 
-The outline is a rectangle about 1.25 times as tall as it is wide. It is
-estimated at 250 x 312 um and is fixed at RTL freeze.
+Outline and layers
+------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 45 15
+Both levels are rectangles with a core margin of 1.08 um. The slice's core is
+sized from its netlist at 58% utilization and a height of 1.22 times its
+width. The top's core is as wide as the 60 um west column and the slice array
+(two slices, an 11.8 um channel and 2 um halos), and 1.25 times as tall as it
+is wide.
 
-   * - edge
-     - ports
-     - pins
-   * - west
-     - ``trv0`` to ``trv3``, requests and responses
-     - 2,408
-   * - east
-     - ``l1_req`` and ``l1_fill``, on the southern 48 um of the edge
-     - 582
-   * - south
-     - ring, ``clk``, ``ring_clk``, both resets and scan
-     - 204
+==============  ======================  ======================  ============
+level           die                     core                    run
+==============  ======================  ======================  ============
+``nst_top``     317.736 x 396.900 um    315.576 x 394.740 um    top run 41
+                (126,107 um2)
+``nst_slice``   119.880 x 145.800 um    117.720 x 143.640 um    slice run 34
+                (17,478.5 um2)
+==============  ======================  ======================  ============
 
-The block routes M7 over its whole area, and M7 over the slices carries both
-the supply straps and signal wiring. Chip routing crosses the block on M8 and
-above.
+The outline is frozen with the RTL (the design plan, section RTL freeze). It
+is larger than the specification's goal of 107,000 um2, because the 2,048
+response wires between the staging lines and the port registers need the
+60 um column. A column of 33 um overflowed global routing in every floorplan
+that was tried (top runs 18, 39 and 40).
 
-Port timing
------------
+Pins
+~~~~
 
-Each budget below is the chip's part of the path, given as an input or output
-delay at the block's pins. In the block's timing every input is driven by a
-``BUFx2_ASAP7_75t_R`` and every output drives the load below.
+All 3,194 signal pins of the top lie on three edges. The north edge has
+none. The pins are placed by the flow inside their regions, at least 2 um
+from the corners, so their exact positions are those of the LEF abstract of
+each build. Revision B keeps the pins of revision A in place.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 15 20 15
+==========  ========================================================  =====  ===========
+edge        ports                                                     pins   layers
+==========  ========================================================  =====  ===========
+west        ``trv0_*`` to ``trv3_*``, requests and responses          2,408  M4 and M6
+east        ``l1_req_*`` and ``l1_fill_*``, within 87.4 um of the     582    M4 and M6
+            south-east corner, beside the band below the slices
+south       ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,          204    M5
+            ``ring_in_*``, ``ring_out_*``, ``scan_en``,
+            ``test_mode``, ``scan_in[89:0]``, ``scan_out[89:0]``
+==========  ========================================================  =====  ===========
 
-   * - ports
-     - clock
-     - chip's part
-     - load
-   * - traversal ports
-     - ``clk``
-     - 380 ps
-     - 10 fF
-   * - L1 request and fill
-     - ``clk``
-     - 475 ps
-     - 20 fF
-   * - ring ports
-     - ``ring_clk``
-     - 2.25 ns
-     - 10 fF
-   * - every port in scan shift
-     - 100 MHz
-     - 50% of the period
-     - 10 fF
+Each slice has its 225 signal pins on its south edge on M5. They connect only
+to the top's own wiring.
 
-The traversal budget assumes that the cores sit next to the block, and the L1
-budget that the L1 sits across the cluster. The clock arrival at the block's
-port registers is given in the Liberty view of each revision.
+Metal layers
+~~~~~~~~~~~~
 
-Clocks and resets
------------------
+==============  ===============  ===============  ===============================
+level           signal routing   clock routing    supply
+==============  ===============  ===============  ===============================
+``nst_slice``   M2 to M6         M4 to M6         M1 and M2 rails, M5 and M6
+                                                  straps, pins on M6
+``nst_top``     M2 to M7         M4 to M7         M1 and M2 rails, M5, M6 and M7
+                                                  straps, pins on M7
+==============  ===============  ===============  ===============================
 
-``clk`` is the core clock at 1.05 GHz and ``ring_clk`` the ring clock at 200
-MHz. They are asynchronous and need no phase relation. In scan shift both run
-at 100 MHz with ``scan_en`` high. In functional mode ``scan_en`` and
-``test_mode`` are tied low. In test mode the resets reach the registers
-straight from the pins, and the tester must hold both released while the
-chains shift, because the shift mode's constraints carry no removal check from
-the reset pins.
+M1 carries the cells' own pins at both levels. The top routes signals on M7
+over the slices as well as over its own area, beside the M7 supply straps.
+The LEF abstract of the top blocks every layer from M1 to M7 over the whole
+outline, so the chip may route over the block on M8 and above only.
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each is
-synchronized inside the block. Their minimum lengths, and what each does alone,
-are given in the interface specification, section Resets. The two resets can
-be driven independently.
+Supplies and IR drop
+--------------------
 
-The L1 side of the link must be reset with the core. A core reset clears every
-outstanding burst, and a fill that the L1 still returns for a burst tag reused
-after the reset cannot be told apart from a fill for the new burst. Requests
-that a core sent before a core reset receive no response, so the traversal
-units must also be reset with the block or forget their outstanding requests.
+The block has one supply domain with the nets ``VDD`` and ``VSS``. The top
+takes its supply on its M7 straps, and each slice takes its supply from the
+top's grid on its own M6 straps.
 
-Rules for the cores and software
---------------------------------
+==============  ======  =====================================================
+level           layer   supply pins
+==============  ======  =====================================================
+``nst_top``     M7      vertical straps 0.544 um wide over the core height,
+                        ``VDD`` every 10 um from x = 8.08 um to 308.08 um
+                        (31 straps), ``VSS`` every 10 um from x = 3.08 um to
+                        313.08 um (32 straps)
+``nst_slice``   M6      horizontal straps 0.288 um wide at a pitch of 5.4 um
+                        over the core width, 27 for each net, joined to the
+                        top's M7 straps by V6 arrays
+==============  ======  =====================================================
 
-A traversal core must keep accepting responses. Every response must be taken
-within a bounded time, even while that core's ``req_ready`` is low. The block
-holds 2,048 waiters and the ports can name 4,096 ray slots, so a core that
-turns responses into new requests must be able to hold those requests while its
-request port is blocked. A core that stops taking responses because its request
-output is blocked can deadlock with the block, and this use is not supported.
+The block is fed where the chip's M8 straps cross its M7 straps. Both IR
+analyses assume a crossing on every M7 strap of each net at y = 20, 40 and so
+on up to 380 um, which gives 589 feed points on ``VDD`` and 608 on ``VSS``
+(``make power-sources`` writes them from the routed top into the top's
+sign-off configuration). The chip's M8 grid must therefore cross the block
+with a strap of each net at least every 20 um over the whole outline. The drop
+in the chip's grid above M8 is outside the block's budget.
 
-Software must write ``PF_INVALIDATE`` after node data in memory changes and
-before the next ray-tracing pass, while no requests are outstanding, and wait
-until the register reads 0. Register access over the ring follows the
-interface specification, section Register ring.
+The specification's limit is a static drop of 2.5% on each rail for the whole
+block. The drops of the two levels add, because the slices' current flows
+through the top's grid, so the two levels split the limit.
 
-Power
------
+==============  ======  ================  =====================================
+level           share   worst drop        check
+==============  ======  ================  =====================================
+``nst_slice``   0.5%    0.41% on ``VDD``  IR check of the sign-off command,
+                        (2.87 mV), 0.40%  slice run 34, fed over the slice's
+                        on ``VSS``        M6 pins
+``nst_top``     2.0%    1.04% on ``VDD``  the project's check ``make ir-drop``,
+                        (7.31 mV)         top run 38, with each slice's current
+                                          spread over the top's vias to its
+                                          M6 pins
+together        2.5%    1.45%             sum of the two rows
+==============  ======  ================  =====================================
 
-The block is fed on its M7 straps where the chip's M8 straps cross them. The
-block's IR budget assumes a crossing at least every 20 um over the whole
-outline. The block's static drop is within 2.5% on each rail from those
-crossings, shared as 1.5% in the top's grid and 1.0% inside each slice. The
-drop in the chip's grid above M8 is outside this budget.
+Both analyses count 4 mW for each 256x64 or 128x64 macro and 7 mW for each
+64x256 macro, because the macros have no power model, so every IR figure is
+an estimate. ``make ir-drop`` is a static analysis at the typical corner
+(0.70 V), with each slice's power taken from its activity in the top's workload
+run. The sign-off command draws 41.15 mW for each slice, the figure of its own
+power check on slice run 34. The sign-off command's own IR
+check reads 1.71% on ``VDD`` at the top of run 38, because it draws each
+slice's whole current at one node in the slice's middle, where the layout has
+no supply pin. That row stands in the pending list as a fault of the command,
+with ``make ir-drop`` in its place. IR drop has not been measured on top
+run 41.
 
-For IR analysis each 256x64 or 128x64 macro counts 4 mW and each 64x256 counts
-7 mW, which gives 66 mW for the block's 15 macros. The standard-cell power at
-full load comes from the power report of each revision. With no requests and
-the ring clock running, the standard-cell power is at most 15% of full load,
-because clock gates stop each idle slice. The GPU's budget relies on this
-during raster and compute passes.
+Clocks
+------
 
-Test
+Both clocks enter on the south edge. They are asynchronous, and the block
+needs no phase relation between them.
+
+================  ============  ==========  =================================
+clock pin         frequency     period      clocks
+================  ============  ==========  =================================
+``clk``           1.05 GHz      0.952 ns    the core logic of both levels
+``ring_clk``      200 MHz       5 ns        the ring side of every station
+both, in shift    100 MHz       10 ns       every chain, with ``scan_en`` = 1
+================  ============  ==========  =================================
+
+The constraints of every mode carry 30 ps of setup uncertainty, 8 ps of hold
+uncertainty and 5% of on-chip variation on cells and wires. The slow corner
+is SS at 0.63 V and 100 C. The top's ``clk`` tree is balanced to the slices'
+insertion delay, which the slice's timing views carry, and the Liberty views
+of each level carry the level's own insertion delay in every clock arc.
+
+=============================================  ==================  ==============
+figure at the slow corner                      slice, run 34       top, run 41
+=============================================  ==================  ==============
+``clk`` insertion, mean register arrival       360.5 ps (355.0     not recorded
+                                               to 368.9 ps)
+``ring_clk`` insertion, mean register arrival  133.9 ps            not recorded
+``clk`` skew of the level alone                13.9 ps             not recorded
+``clk`` skew across both levels, slow / fast   ..                  80.9 / 43.6 ps
+=============================================  ==================  ==============
+
+The slice's insertion figures are those of its timing views, and the
+skew across both levels is that of ``make flat-timing``, against the
+specification's limit of 120 ps. Top run 41 started from the placement of
+run 38 and added delay cells on the leaves' paths, which raised the skew
+across both levels by 17.7 ps. Run 38
+recorded a mean ``clk`` register arrival of 762.9 ps at the top and 70.5 ps
+of skew in the top alone. The port budgets below count from that arrival.
+With 5% derates on both sides of a port path, an insertion of about 760 ps
+costs the port paths about 75 ps of their budget (top run 38).
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each is synchronized once at the
+top, asserted at once and released on its own clock. The two resets can be
+driven independently, and their minimum lengths are those of the interface
+specification, section Resets.
+
+==============  ============  ===================================  ==============================
+reset           clock         synchronization                      minimum assertion
+==============  ============  ===================================  ==============================
+``rst_n``       ``clk``       two-stage synchronizer, then two     16 cycles of ``clk``
+                              register stages to the top's logic,
+                              and one to each slice, which
+                              registers it once more
+``ring_rst_n``  ``ring_clk``  two-stage synchronizer, then two     8 cycles of ``ring_clk``
+                              register stages to the top's
+                              station, and one to each slice
+==============  ============  ===================================  ==============================
+
+The core reset on its own empties the block. Requests, bursts, fills,
+waiters, prefetch lines, the predictor's history, the counters and the
+configuration of both levels are cleared, and only the predictor memory keeps
+its contents. The ring side of the stations is untouched, so a ring access in
+progress completes once the reset ends. The ring reset on its own clears only
+the ring side of the stations and loses the frames on the ring, while the
+core side, the configuration and the counters keep their values. All four
+slices leave reset in the same cycle as the top, and the synchronized core
+reset forces every functional clock gate open, so an idle slice with its
+clock stopped is reset as well.
+
+No port accepts a transfer while the logic behind it is in reset. The core
+ports hold ``trv<p>_req_ready``, ``trv<p>_rsp_valid``, ``l1_req_valid`` and
+``l1_fill_ready`` at 0 from the first ``clk`` edge after ``rst_n`` falls until
+the core side leaves reset, and ``trv<p>_req_ready`` rises at most 8 cycles of
+``clk`` after ``rst_n`` rises. The ring ports ignore ``ring_in`` and hold
+``ring_out_valid`` at 0 while ``ring_rst_n`` is low and for 4 cycles of
+``ring_clk`` after it rises.
+
+In test mode (``test_mode`` = 1) both resets reach the registers straight
+from the pins. The tester must hold both resets released while the chains
+shift, because the shift mode's constraints carry no removal check from the
+reset pins.
+
+Scan
 ----
 
-The block has 90 scan chains on ``scan_in`` and ``scan_out``. The chains of
-each clock are kept apart, and chain 15 of each slice and chain 89 are on
-``ring_clk``. In test mode the resets come straight from the pins. Chain
-numbering is given in the interface specification, section Clocks, resets and
-test.
+The block has 90 scan chains, each from ``scan_in[n]`` to ``scan_out[n]`` on
+the south edge. A chain never mixes the two clocks, and every flop but those
+of the reset synchronizers is a scan flop. Each slice has 16 chains of
+its own, and the top passes them straight from its pins to the slice's pins,
+with no flop of the top on them.
+
+==========  ================  ====================  ====================
+top chains  flops             slice chains          ``ring_clk`` chain
+==========  ================  ====================  ====================
+0 to 15     ``u_slice0``      0 to 15               15
+16 to 31    ``u_slice1``      0 to 15               31
+32 to 47    ``u_slice2``      0 to 15               47
+48 to 63    ``u_slice3``      0 to 15               63
+64 to 89    the top's own     ..                    89
+==========  ================  ====================  ====================
+
+Every other chain is on ``clk``.
+
+The chains hold 63 to 717 flops each (``make scan-shift`` on slice run 34 and
+top run 35), so one load takes 717 shift cycles. The check traces every chain
+of the routed netlists against this numbering and shifts a pattern through
+each of them in simulation.
+
+To shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 100 MHz and
+both resets are held high. ``scan_en`` also drives the test enable of every
+clock gate, so every gate is open while the chains shift. In functional
+operation ``scan_en`` and ``test_mode`` must be tied to 0. The constraints
+cover the functional and the shift mode only, so capture with ``test_mode`` =
+1 and ``scan_en`` = 0 is not timed. No test patterns or fault coverage exist
+for the block yet.
+
+Port budgets and timing views
+-----------------------------
+
+Each budget is the chip's part of the path, given as the input or output delay
+at the block's pins, and counted from the clock at the block's own registers
+(the register nearest the mean arrival of its clock). Every input is driven
+by a ``BUFx2_ASAP7_75t_R`` in the block's timing, and every output drives the
+load in the table. The minimum delay of every port is 0.
+
+=============================================  ============  ==============  ============  =======
+ports                                          clock         chip's part     left inside   load
+=============================================  ============  ==============  ============  =======
+``trv*``, traversal                            ``clk``       380 ps          about 540 ps  10 fF
+``l1_*``, L1 request and fill                  ``clk``       475 ps          about 445 ps  20 fF
+``ring_in_*``, ``ring_out_*``                  ``ring_clk``  2.25 ns         about 2.7 ns  10 fF
+``scan_in``, ``scan_out`` in functional mode   own clock     20% (190 ps,    ..            10 fF
+                                                             1.0 ns on
+                                                             ``ring_clk``)
+every port in shift mode                       shift clocks  5 ns (50%)      ..            10 fF
+=============================================  ============  ==============  ============  =======
+
+The space left inside is the period less the setup uncertainty and the chip's
+part. The traversal budget assumes that the cores sit next to the block, and
+the L1 budget that the L1 sits across the cluster. ``rst_n`` and
+``ring_rst_n`` reach only their synchronizers, and each is bounded from its
+pin by one period of its own clock (952 ps and 5 ns), with no hold check.
+
+The levels meet their constraints with the following slack.
+
+=============================================  ==================  ==============
+figure                                         slice, run 34       top, run 41
+=============================================  ==================  ==============
+setup, slow corner, functional mode            +22.0 ps            +10.9 ps
+hold, fast corner                              +6.7 ps             +11.5 ps
+setup across both levels, functional mode      ..                  +10.8 ps
+hold across both levels, both modes            ..                  +6.7 ps
+=============================================  ==================  ==============
+
+The figures of each level alone come from the flow's route stage, and those
+across both levels from ``make flat-timing``. All of them are estimates,
+because they rest on the typical-only SRAM views. The worst hold across both
+levels is a scan hop inside every slice's waiter allocator.
+
+Views
+~~~~~
+
+Each level is delivered with the views below, and ``make views`` writes those
+of revision A to ``build/views/nst_slice/`` and ``build/views/nst_top/``, with
+a ``MANIFEST`` of their checksums. ``make`` alone builds both levels through
+GDS and then these views.
+
+========================================  ==================================================
+view                                      content
+========================================  ==================================================
+``<level>.gds``                           layout, merged from the final DEF, and for the
+                                          top with the slice's layout inside
+``<level>.lef``                           abstract with pins, supply pins and blockages
+``<level>_SS.lib``, ``_TT.lib``,          Liberty of the functional mode at SS (0.63 V,
+``_FF.lib``                               100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
+                                          each written in a session of its own
+``<level>_func.sdc``, ``_shift.sdc``      constraints of each mode
+``<level>.spef``                          parasitics of the route stage, one extraction for
+                                          every corner
+``<level>.v``                             routed netlist
+========================================  ==================================================
+
+The Liberty views are written from the functional constraints without their
+driving cell, so no driver delay is counted into the arcs. The shift mode is
+given by its SDC only. The slice's LEF and Liberty are those that the top was
+built with.
+
+Revision B has no ``views`` target of its own. Its views are written by three
+targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - target
+     - folder
+     - views
+   * - ``make revb-slice``
+     - ``build/revb/nst_slice/final/``
+     - the routed slice after the ECO, as GDS, DEF, netlist and SPEF
+   * - ``make revb-slice-views``
+     - ``build/revb/nst_slice/abstract/``
+     - LEF and the Liberty of each corner
+   * - ``make revb-top``
+     - ``build/revb/nst_top/``
+     - GDS with revision B's slice inside (``final/``), and revision A's
+       routed top copied unchanged (netlist and DEF in ``final/``, SPEF in
+       ``route/``)
+
+Revision B uses the constraints of revision A. Its top is revision A's routed
+top, so revision A's LEF of the top stands for both revisions. A Liberty view
+of revision B's top has not been built.
+
+Rules for the chip and software
+-------------------------------
+
+The block relies on the following rules, which nothing inside it enforces.
+
+* A traversal core must accept every response within a bounded time, also
+  while its own ``req_ready`` is low. The block holds fewer waiters than the
+  ports can name ray slots, so a core that stops taking responses because its
+  request output is blocked can deadlock with the block (the interface
+  specification, section Traversal ports).
+* The L1 side of the link must be reset with the core, and must have dropped
+  every fill that it still owes before ``l1_fill_ready`` first rises after the
+  reset, because a fill for a reused burst slot cannot be told from a new one
+  (the interface specification, section L1 ports). Requests that a core sent
+  before a core reset receive no response.
+* Software must write 1 to ``PF_INVALIDATE`` after node data in memory
+  changes and before the next ray-tracing pass, while no requests are
+  outstanding, and wait until the register reads 0 (the interface
+  specification, section Prefetch buffer).
+* The ring has no back-pressure. A ring access follows the frame and status
+  rules of the interface specification, section Frames.
+* Responses on one port may arrive in any order (the interface
+  specification, section Traversal ports).
 
 Revisions
 ---------
 
 Two revisions are delivered. Revision A is the frozen design. Revision B
-changes only the slice's intake stall, which rises earlier while a fill for the
-slice is pending, so ``req_ready`` can fall more often under heavy fill
-traffic. Its ports, registers, outline, pins and supply are the same as
-revision A's, and the ``ID`` registers do not tell the revisions apart. The
-chip takes revision B only for a stepping that adopts the change.
+changes only the intake stall of the slice, so that a fill never waits on
+waiter allocation, which removes a rare livelock. The chip takes revision B
+only for a stepping that adopts the change. The stall rule is given in the
+interface specification, section Intake stall.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 33 33
 
-   * - view
+   * - item
      - revision A
      - revision B
-   * - routed databases of the slice and the top
-     - yes
-     - yes
-   * - GDS, slices merged into the top
-     - yes
-     - yes
-   * - LEF abstract of the top
-     - yes
-     - same as A
-   * - Liberty of the top
-     - yes
-     - yes
-   * - netlist, SPEF and SDC of both levels
-     - yes
-     - yes
-   * - timing, power and IR reports
-     - yes
-     - yes
-   * - run records
-     - yes
-     - yes
+   * - intake stall of a slice
+     - fewer than 4 free waiter slots in either bank
+     - fewer than 8 free slots in either bank while a fill for that slice is
+       pending, fewer than 4 otherwise
+   * - seen at the ports
+     - as specified
+     - ``trv<p>_req_ready`` can fall earlier under heavy fill traffic, and
+       ``STALL_CYCLES`` and ``STALL_FILL_CYCLES`` count the extra cycles
+   * - ports, registers and ``ID`` values, outline, pins, supply and clock
+       tree
+     - ..
+     - the same as revision A
+   * - slice layout
+     - slice run 34
+     - slice run 34 with one ECO, 29 cells added or changed in each slice
+       (``make revb-slice``)
+   * - slice setup and hold, both modes
+     - functional +22.0 ps and +6.7 ps (slice run 34)
+     - unchanged (``make revb-slice``)
+   * - slice views
+     - slice run 34
+     - LEF identical, no Liberty arc moved by more than 0.25 ps
+       (``make revb-slice-views``)
+   * - top layout
+     - top run 41
+     - top run 41, unchanged
+   * - top alone, setup and hold
+     - +10.9 ps and +11.5 ps
+     - +10.9 ps and +11.5 ps on revision B's slice views, and +270.6 ps of
+       setup and +60.8 ps of hold on the paths from the slices' stall pins
+       (``make revb-top``)
 
-The Makefile builds every view of both revisions from a clean checkout. Until
-both revisions pass sign-off at both levels, every open miss stands in the
-pending list with its best figure.
+The ECO wires seven of the 64 spare cells that revision A placed in each
+slice's allocator, sizes them up and moves them beside the stall logic,
+because their first place lies about 150 um away. Every other cell stays
+locked, so the other 22 of the 29 are fill cells placed in the sites that the
+move leaves open. The sign-off configuration of revision B freezes each level
+against revision A's routed layout and allows at most 300 cells added and
+moved. In shift mode the sign-off command read +214.1 ps of setup and +6.7 ps
+of hold on slice run 34, and the flow's shift-mode figures of the two
+revisions are not recorded. No flat timing, IR drop or sign-off figure of
+revision B is recorded yet.
 
-``make views`` writes the views of revision A to ``build/views/<level>/``:
-the GDS, the LEF abstract, Liberty for the slow, typical and fast corners, the
-netlist, the SPEF and the SDC of each mode. Each Liberty view is written in a
-session of its own, from an SDC without ``set_driving_cell``, so that the fast
-view carries the fast clock-to-output and no driver delay. The top's Liberty
-view does not carry the bounds between ``clk`` and ``ring_clk``, which the
-SDC of each mode gives instead. The SPEF comes from one extraction, which
-serves the slow and the fast corner alike.
+Status
+------
+
+The block is not signed off. The slice of run 34 passed 23 checks of the
+sign-off command and failed only the record check, for want of a row that
+the command has since written. The four checks that wait for the command's
+constraint audit (clocks, sdc, constrained and exceptions) have not completed
+at either level, and the project's constraint check and flat timing stand in for
+them. The top of run 38 passed size, crossings, power, slack in both modes at
+every corner, and routing. Its IR check is open as described above, and its
+design-rule check was stopped after 40 of 256 windows, so the top's layout
+rules are judged only by the router's check (0 violations). The proof of the
+top's synthesized netlist against its RTL ends without an answer, while the
+routed top is proved equal to its synthesized netlist. Top run 41 and
+revision B have no sign-off run yet. Every open item stands in the pending
+list with its best figure.
