@@ -65,8 +65,10 @@ no_discard := messages prefetch
 no_discard_sed := -e 's/^        buffer\[e\].state\[l\] := DISCARD;/        buffer[e].state[l] := INVALID;/'
 no_l1_reset := messages span
 no_l1_reset_sed := -e 's/^  L1_RESET: .*/  L1_RESET: false;/'
+park_no_hold := messages span
+park_no_hold_sed := -e 's/^  !(park.valid & park.line_open & !record_queue.entry\[0\].nodata & record_queue.entry\[0\].last)$$/  true/'
 MUTATIONS := margin3 window3 merge_popping unsorted tag_line no_age_drain nodata_keeps_staging \
-  stage_early discard_replace no_discard no_l1_reset
+  stage_early discard_replace no_discard no_l1_reset park_no_hold
 
 .PHONY: all pipe messages reach mutation mutations clean
 .SECONDARY:

@@ -156,6 +156,10 @@ var
   prefetch_queue: record count: 0..PREFETCH_QUEUE; burst: array [0..PREFETCH_QUEUE - 1] of prefetch_burst_t; end;
   staging: array [stage_t] of stage_line_t;
   record_queue: record count: 0..RECORD_QUEUE; entry: array [0..RECORD_QUEUE - 1] of drain_record_t; end;
+  -- the parking register of the record queue: one record that left the queue head without a port;
+  -- line_open while it is not its line's last record (the records behind it up to that last are
+  -- of its line, and the last may not leave the queue while it is parked)
+  park: record valid: boolean; line_open: boolean; entry: drain_record_t; end;
   response: array [port_t] of response_t;
 
   -- L1
@@ -233,6 +237,9 @@ begin
   endfor;
   undefine record_queue;
   record_queue.count := 0;
+  undefine park;
+  park.valid := false;
+  park.line_open := false;
   for i: entry_index_t do
     undefine window[i];
     window[i].valid := false;
@@ -592,7 +599,8 @@ end;
 -- the head record enters its port's response buffer and reads the staging line
 rule "record out"
   record_queue.count > 0 &
-  (record_queue.entry[0].nodata | !response[record_queue.entry[0].port].valid)
+  (record_queue.entry[0].nodata | !response[record_queue.entry[0].port].valid) &
+  !(park.valid & park.line_open & !record_queue.entry[0].nodata & record_queue.entry[0].last)
 ==>
 var entry: drain_record_t;
 begin
@@ -607,6 +615,44 @@ begin
   if !entry.nodata then
     deliver(entry.port, entry.ray, staging[entry.stage].data);
   endif;
+  if entry.last then
+    undefine staging[entry.stage];
+    staging[entry.stage].valid := false;
+  endif;
+end;
+
+
+-- a head record with data that no port takes moves into the empty parking register, so that the
+-- record behind it becomes the head
+rule "record park"
+  record_queue.count > 0 & !record_queue.entry[0].nodata & !park.valid
+==>
+var entry: drain_record_t;
+begin
+  entry := record_queue.entry[0];
+  for i := 0 to RECORD_QUEUE - 1 do
+    if i + 1 < record_queue.count then record_queue.entry[i] := record_queue.entry[i + 1]; endif;
+  endfor;
+  undefine record_queue.entry[record_queue.count - 1];
+  record_queue.count := record_queue.count - 1;
+  park.valid := true;
+  park.line_open := !entry.last;
+  park.entry := entry;
+end;
+
+
+-- the parked record enters its port's response buffer and reads the staging line
+rule "park out"
+  park.valid & !response[park.entry.port].valid
+==>
+var entry: drain_record_t;
+begin
+  entry := park.entry;
+  undefine park;
+  park.valid := false;
+  park.line_open := false;
+  assert staging[entry.stage].valid "parked record reads a free staging line";
+  deliver(entry.port, entry.ray, staging[entry.stage].data);
   if entry.last then
     undefine staging[entry.stage];
     staging[entry.stage].valid := false;
@@ -731,6 +777,9 @@ begin
       endif;
     endif;
   endfor;
+  if park.valid then
+    if park.entry.port = port & park.entry.ray = ray then count := count + 1; endif;
+  endif;
   for i: entry_index_t do
     for l: line_t do
       if window[i].valid then
