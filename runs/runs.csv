@@ -40,3 +40,4 @@ run,level,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_ar
 39,nst_top,frozen outline; staging fenced beside the buffer halves; pins grouped by port,place,-0.229,-51.844,-0.299,2166754,-,-,104095.1,-,-,top_outline.rst
 40,nst_top,frozen outline; staging fenced under the column; buffer halves east of it,place,-0.182,-10.590,-0.291,1741194,-,13921.3,104095.1,84.4,8.6,top_outline.rst
 41,nst_top,as run 38 with repairs aimed at 10 ps of hold and routed rounds at 10 ps of setup,route,0.011,0.000,0.012,749,0,15535.2,124570.5,71.9,6.9,top_hold_margin.rst
+42,nst_top,parking registers in the record queues (65340 cells),route,0.011,0.000,0.011,622,0,15349.3,124570.5,71.7,6.5,fill_rate.rst
