@@ -85,8 +85,8 @@ cell area                                15,535.2     15,349.3 um2
 =======================================  ===========  ===========
 
 The flat setup path of run 42 runs from the L1 fill input ``l1_fill_data[30]``
-into ``u_l1_if``. Its input delay is counted from the clock's arrival at a
-register in ``u_slice2``, which in flat timing lies later than the slice's
-view gives the top alone, so flat timing reads 7.1 ps less than the top
-alone. The flat hold of 6.7 ps is the slice's own scan hop in ``u_alloc``, as
+into ``u_l1_if``, the same endpoint as the top's second worst path alone
+(+10.5 ps). Its input delay is counted from the clock's mean arrival at the
+registers, which flat timing takes over the slices' own registers as well:
+741.5 ps there against 732.1 ps in the top alone. The flat hold of 6.7 ps is the slice's own scan hop in ``u_alloc``, as
 in run 41.
