@@ -85,8 +85,8 @@ cell area                                15,535.2     15,349.3 um2
 =======================================  ===========  ===========
 
 The flat setup path of run 42 runs from the L1 fill input ``l1_fill_data[30]``
-into ``u_l1_if``, the same endpoint as the top's second worst path alone
-(+10.5 ps). Its input delay is counted from the clock's mean arrival at the
+into ``u_l1_if``, which has +12.9 ps in the top alone. Its input delay is counted from the clock's mean arrival at the
 registers, which flat timing takes over the slices' own registers as well:
-741.5 ps there against 732.1 ps in the top alone. The flat hold of 6.7 ps is the slice's own scan hop in ``u_alloc``, as
+741.5 ps there against 732.1 ps in the top alone, 9.4 ps of the 9.5 ps
+that the path loses. The flat hold of 6.7 ps is the slice's own scan hop in ``u_alloc``, as
 in run 41.
