@@ -6,14 +6,19 @@ netsim_kit := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5
 netsim_tb := tb/netlist/netsim_pkg.sv tb/netlist/netsim_dut.sv
 netsim_macros := $(sort $(wildcard rtl/macros/*.sv))
 
-# netlists, testbench define and chain numbering of each level, the numbering as the interface manual gives it
-netsim_netlists_nst_slice := build/nst_slice/final/nst_slice.v
-netsim_netlists_nst_top := build/nst_slice/final/nst_slice.v build/nst_top/final/nst_top.v
+# netlists under NETSIM_BUILD, testbench define and chain numbering of each level, the numbering as the interface manual gives it
+NETSIM_BUILD ?= build
+netsim_netlists_nst_slice := $(NETSIM_BUILD)/nst_slice/final/nst_slice.v
+netsim_netlists_nst_top := $(NETSIM_BUILD)/nst_slice/final/nst_slice.v $(NETSIM_BUILD)/nst_top/final/nst_top.v
 netsim_define_nst_slice :=
 netsim_define_nst_top := NETSIM_TOP
 netsim_trace_nst_slice := --ring-chains 15
 netsim_trace_nst_top := --ring-chains 15,31,47,63,89 --block nst_slice=$(NETSIM_DIR)/nst_slice/scan/chains.json \
   --block-base u_slice0=0 --block-base u_slice1=16 --block-base u_slice2=32 --block-base u_slice3=48
+
+# the bad cases edit the netlists of build/ alone
+SCAN_CASES ?= $(sort $(wildcard tests/cases/scan_*.txt))
+RESET_CASES ?= $(sort $(wildcard tests/cases/reset_*.txt))
 
 .PHONY: scan-shift reset-x
 
@@ -56,7 +61,7 @@ scan-shift: $(NETSIM_DIR)/cells/done
 	  echo "scan shift of $$level"; \
 	  if test $$level = nst_slice; then trace="$(netsim_trace_nst_slice)"; netlists="$(netsim_netlists_nst_slice)"; define="$(netsim_define_nst_slice)"; \
 	  else trace="$(netsim_trace_nst_top)"; netlists="$(netsim_netlists_nst_top)"; define="$(netsim_define_nst_top)"; fi; \
-	  python3 scripts/scan_chains.py build/$$level/final/$$level.v --out $$folder $$trace > $$folder/trace.log 2>&1; \
+	  python3 scripts/scan_chains.py $(NETSIM_BUILD)/$$level/final/$$level.v --out $$folder $$trace > $$folder/trace.log 2>&1; \
 	  code=$$?; cat $$folder/trace.log; \
 	  if test $$code -ne 0; then echo "FAIL $$level: the chains could not be traced"; status=1; continue; fi; \
 	  $(call netsim_run,scan_shift_tb,$$folder,$$define,$$netlists); \
@@ -65,7 +70,7 @@ scan-shift: $(NETSIM_DIR)/cells/done
 	    echo "FAIL $$level: scan shift, exit code $$code"; grep -vE '^(pass|FAIL|PASS|start|  chain)' $$folder/sim.log | tail -20; status=1; \
 	  fi; \
 	done; \
-	for case in tests/cases/scan_*.txt; do \
+	for case in $(SCAN_CASES); do \
 	  name=$$(basename $$case .txt); \
 	  folder=$(NETSIM_DIR)/cases/$$name; \
 	  level=$$(sed -n 's/^level //p' $$case); \
@@ -101,7 +106,7 @@ reset-x: $(NETSIM_DIR)/cells/done
 	    echo "FAIL $$level: reset from unknown, exit code $$code"; grep -vE '^(pass|FAIL|PASS|start)' $$folder/sim.log | tail -20; status=1; \
 	  fi; \
 	done; \
-	for case in tests/cases/reset_*.txt; do \
+	for case in $(RESET_CASES); do \
 	  name=$$(basename $$case .txt); \
 	  folder=$(NETSIM_DIR)/cases/$$name; \
 	  level=$$(sed -n 's/^level //p' $$case); \

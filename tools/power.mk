@@ -2,11 +2,17 @@
 POWER_DIR ?= build/power
 POWER_THREADS ?= 4
 POWER_HOOK := tools/hooks/gate_activity.sh
-POWER_PNR_RUN = env POWER_DIR=$(POWER_DIR) $(PNR) -exit -no_splash -threads $(POWER_THREADS)
+# routed levels under POWER_BUILD, the top bench from POWER_TB and the top's feed points from POWER_FEEDS
+POWER_BUILD ?= build
+POWER_TB ?= tb
+POWER_FEEDS ?= signoff/nst_top.toml
+POWER_PNR_RUN = env POWER_DIR=$(POWER_DIR) BUILD_DIR=$(POWER_BUILD) FEED_CONFIG=$(POWER_FEEDS) $(PNR) -exit -no_splash -threads $(POWER_THREADS)
 power_kit := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 power_levels := nst_slice nst_top
 power_netlists := $(foreach level,$(power_levels),$(POWER_DIR)/netlist/$(level).v)
-power_bench := $(sort $(wildcard rtl/macros/*.sv)) tb/nst_ref_pkg.sv tb/nst_tb_ring_host.sv tb/nst_top_tb.sv
+power_bench := $(sort $(wildcard rtl/macros/*.sv)) $(POWER_TB)/nst_ref_pkg.sv $(POWER_TB)/nst_tb_ring_host.sv $(POWER_TB)/nst_top_tb.sv
+POWER_CASES ?= $(sort $(wildcard tests/cases/power_*.tcl))
+IR_CASES ?= $(sort $(wildcard tests/cases/ir_*.tcl))
 
 .PHONY: idle-power ir-drop
 
@@ -41,7 +47,7 @@ $(POWER_DIR)/models/done: $(power_kit)
 	@touch $@
 
 # fillers and taps have no function and no model, so the simulated copies leave them out
-$(foreach level,$(power_levels),$(eval $(POWER_DIR)/netlist/$(level).v: build/$(level)/final/$(level).v))
+$(foreach level,$(power_levels),$(eval $(POWER_DIR)/netlist/$(level).v: $(POWER_BUILD)/$(level)/final/$(level).v))
 $(power_netlists):
 	@mkdir -p $(@D)
 	grep -vE '^ (FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [A-Za-z0-9_]+ \(\);$$' $< > $@
@@ -63,14 +69,14 @@ idle-power: $(POWER_DIR)/activity/idle.saif $(POWER_DIR)/activity/workload.saif
 	grep -qE '^(pass|open) idle_power_ratio' $(POWER_DIR)/idle_power.log || status=1; \
 	grep -qE '^(pass|open|FAIL) idle_power_ratio' $(POWER_DIR)/idle_power.log || tail -20 $(POWER_DIR)/idle_power.log; \
 	$(call power_time,$(POWER_DIR)/idle_power.time); \
-	for case in tests/cases/power_*.tcl; do \
+	for case in $(POWER_CASES); do \
 	  $(call power_case,MUTATION=$$case PENDING=/dev/null $(POWER_PNR_RUN) scripts/idle_power.tcl); \
 	done; \
 	exit $$status
 
 # copies of the routed databases, so that nothing is written beside the layout's own
 power_databases := $(foreach level,$(power_levels),$(POWER_DIR)/ir/$(level).odb)
-$(foreach level,$(power_levels),$(eval $(POWER_DIR)/ir/$(level).odb: build/$(level)/route/$(level).odb))
+$(foreach level,$(power_levels),$(eval $(POWER_DIR)/ir/$(level).odb: $(POWER_BUILD)/$(level)/route/$(level).odb))
 $(power_databases):
 	@mkdir -p $(@D)
 	cp $< $@
@@ -90,7 +96,7 @@ ir-drop: $(POWER_DIR)/activity/workload.saif $(power_databases)
 	  grep -qE "^(pass|open|FAIL) $$key" $(POWER_DIR)/ir/$$level.log || tail -20 $(POWER_DIR)/ir/$$level.log; \
 	  $(call power_time,$(POWER_DIR)/ir/$$level.time); \
 	done; \
-	for case in tests/cases/ir_*.tcl; do \
+	for case in $(IR_CASES); do \
 	  level=$$(sed -n 's/^# level //p' $$case); \
 	  $(call power_case,POWER_CASE=$$(basename $$case .tcl) LEVEL=$$level MUTATION=$$case PENDING=/dev/null $(POWER_PNR_RUN) scripts/ir_drop.tcl); \
 	done; \
