@@ -3,23 +3,23 @@ source [file join [file dirname [file normalize [info script]]] power_common.tcl
 set level $::env(LEVEL)
 if {$level ni {nst_slice nst_top}} { error "LEVEL must be nst_slice or nst_top" }
 set key [expr {$level eq "nst_slice" ? "slice_ir_drop" : "top_ir_drop"}]
-set drop_max [dict get {nst_slice 0.010 nst_top 0.015} $level]
+set drop_max [dict get {nst_slice 0.005 nst_top 0.020} $level]
 set block_drop_max 0.025
 set ir_dir [file join $power_dir ir]
 set out_dir [expr {[info exists ::env(POWER_CASE)] ? [file join $power_dir check $::env(POWER_CASE)] : $ir_dir}]
 file mkdir $out_dir
-set feed_config signoff/nst_top.toml
+set feed_config [expr {[info exists ::env(FEED_CONFIG)] ? $::env(FEED_CONFIG) : "signoff/nst_top.toml"}]
 
 # routed layout at the typical corner
 if {$level eq "nst_slice"} {
   read_typical_libraries {fakeram_256x64 fakeregfile_128x64}
 } else {
   read_typical_libraries {fakeram_256x64 fakeram7_64x256}
-  read_liberty [require_file build/nst_slice/abstract/nst_slice_TT.lib]
+  read_liberty [require_file [file join $build_root nst_slice abstract nst_slice_TT.lib]]
 }
 read_db [require_file [file join $ir_dir $level.odb]]
 read_sdc [require_file constraints/${level}_func.sdc]
-read_spef [require_file build/$level/route/$level.spef]
+read_spef [require_file [file join $build_root $level route $level.spef]]
 set block [ord::get_db_block]
 puts "corner: TT, $supply_voltage V, 25 C; activity of the workload run"
 
@@ -211,6 +211,7 @@ if {$level eq "nst_slice"} {
   puts "power nst_top: own standard cells [mw $cells] mW from $pins pins, memories and slices [mw $blocks] mW\
         (slices [join [lmap slice $slices { mw [dict get $slice_power $slice] }] {, }] mW)"
   set drop 0.0
+  set worst_sum 0.0
   foreach net {VDD VSS} {
     set points [dict get $feeds $net]
     lassign [worst_drop $net $points top $slices] net_drop inst x y
@@ -220,7 +221,10 @@ if {$level eq "nst_slice"} {
     puts "sum $net: slice [drop_text [dict get $slice_drop $net]] and top [drop_text $net_drop] give [drop_text $sum],\
           [expr {$sum <= $block_drop_max * $supply_voltage ? "within" : "over"}] [format %.1f [expr {100 * $block_drop_max}]] %"
     if {$net_drop > $drop} { set drop $net_drop; set text $net }
+    if {$sum > $worst_sum} { set worst_sum $sum; set sum_text $net }
   }
+  verdict ir_drop_sum [expr {$worst_sum <= $block_drop_max * $supply_voltage}] \
+    "slice and top together [drop_text $worst_sum] on $sum_text, at most [format %.1f [expr {100 * $block_drop_max}]] %"
   verdict $key [expr {$drop <= $drop_max * $supply_voltage}] \
     "worst [drop_text $drop] on $text, at most [format %.1f [expr {100 * $drop_max}]] %"
 }
