@@ -6,29 +6,35 @@
 # flat timing, one mode and corner a session
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 
+# both levels are read under FLAT_BUILD, and the level columns of the comparison from its route summaries
+FLAT_BUILD ?= build
+FLAT_DIR ?= build/flat
+FLAT_CASES ?= $(sort $(wildcard tests/cases/flat_timing_*.tcl))
+FLAT_COMPARE_OPTIONS ?=
+
 # the bad cases must fail with the verdict that their first line names
 flat-timing:
-	@mkdir -p build/flat
+	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for run in $(FLAT_RUNS); do \
-	  MODE=$${run%_*} CORNER=$${run#*_} /usr/bin/time -v -o build/flat/$$run.time \
-	    $(PNR_RUN) scripts/flat_timing.tcl > build/flat/$$run.log 2>&1 || status=1; \
-	  grep -E "^(pass|open|FAIL) " build/flat/$$run.log || { echo "$$run: no verdict"; tail -5 build/flat/$$run.log; status=1; }; \
+	  MODE=$${run%_*} CORNER=$${run#*_} BUILD_DIR=$(FLAT_BUILD) OUT_DIR=$(FLAT_DIR)/$$run /usr/bin/time -v -o $(FLAT_DIR)/$$run.time \
+	    $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 || status=1; \
+	  grep -E "^(pass|open|FAIL) " $(FLAT_DIR)/$$run.log || { echo "$$run: no verdict"; tail -5 $(FLAT_DIR)/$$run.log; status=1; }; \
 	done; \
-	for case in tests/cases/flat_timing_*.tcl; do \
+	for case in $(FLAT_CASES); do \
 	  name=$$(basename $$case .tcl); \
 	  expect=$$(sed -n 's/^# expect //p' $$case); \
-	  if MODE=func CORNER=slow OUT_DIR=build/flat/$$name MUTATION=$$case PENDING=/dev/null \
-	    $(PNR_RUN) scripts/flat_timing.tcl > build/flat/$$name.log 2>&1; then \
+	  if MODE=func CORNER=slow OUT_DIR=$(FLAT_DIR)/$$name MUTATION=$$case PENDING=/dev/null \
+	    $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/$$name.log 2>&1; then \
 	    echo "$$name: the check passed a bad input"; status=1; \
-	  elif test -n "$$expect" && grep -q "^FAIL $${expect}_" build/flat/$$name.log; then \
+	  elif test -n "$$expect" && grep -q "^FAIL $${expect}_" $(FLAT_DIR)/$$name.log; then \
 	    echo "$$name: rejected as it should be"; \
 	  else \
-	    echo "$$name: the check ended without the verdict $$expect"; tail -5 build/flat/$$name.log; status=1; \
+	    echo "$$name: the check ended without the verdict $$expect"; tail -5 $(FLAT_DIR)/$$name.log; status=1; \
 	  fi; \
 	done; \
-	python3 scripts/flat_compare.py build/flat > build/flat/comparison.txt || status=1; \
-	cat build/flat/comparison.txt; \
+	python3 scripts/flat_compare.py $(FLAT_DIR) $(FLAT_COMPARE_OPTIONS) > $(FLAT_DIR)/comparison.txt || status=1; \
+	cat $(FLAT_DIR)/comparison.txt; \
 	exit $$status
 
 # hand-off views

@@ -163,6 +163,54 @@ $(REVB_TOP)/timing.txt: $(REVB_TOP)/copy.done $(REVB_VIEWS)/done constraints/nst
 	$(call revb_top_timing,revb,shift,$(REVB_DIR))
 	cat $(foreach name,reva revb,$(foreach mode,func shift,$(REVB_TOP)/timing/$(name)_$(mode).txt)) > $@
 
+# revision B's checks: the rules and scripts of revision A's checks on the files under REVB_DIR
+# A bad case tests a script, not a layout, so each check's bad cases run with revision A's checks only.
+REVB_CHECKS := $(REVB_DIR)/checks
+REVB_CHECK_TARGETS := revb-flat-timing revb-scan-shift revb-reset-x revb-idle-power revb-ir-drop revb-check-targets
+revb_inputs := $(REVB_TOP)/copy.done $(REVB_VIEWS)/done
+
+.PHONY: revb-checks $(REVB_CHECK_TARGETS)
+
+# every check runs and each failure counts
+revb-checks:
+	@passed=0; failed=0; \
+	for target in $(REVB_CHECK_TARGETS); do \
+	  if $(MAKE) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "revb-checks: $$target failed"; fi; \
+	done; \
+	echo "revb-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the comparison's level columns read route summaries, which only revision A's levels have
+revb-flat-timing: $(revb_inputs)
+	$(MAKE) flat-timing FLAT_BUILD=$(REVB_DIR) FLAT_DIR=$(REVB_CHECKS)/flat FLAT_CASES= FLAT_COMPARE_OPTIONS=--flat-only
+
+revb-scan-shift: $(revb_inputs)
+	$(MAKE) scan-shift NETSIM_BUILD=$(REVB_DIR) NETSIM_DIR=$(REVB_CHECKS)/netsim SCAN_CASES=
+
+revb-reset-x: $(revb_inputs)
+	$(MAKE) reset-x NETSIM_BUILD=$(REVB_DIR) NETSIM_DIR=$(REVB_CHECKS)/netsim RESET_CASES=
+
+# the top bench runs with revision B's reference model
+revb_power = POWER_BUILD=$(REVB_DIR) POWER_DIR=$(REVB_CHECKS)/power POWER_TB=$(REVB_DIR)/tb \
+  POWER_FEEDS=signoff/nst_top_revb.toml POWER_CASES= IR_CASES=
+
+revb-idle-power: $(revb_inputs) $(REVB_DIR)/tb.done
+	$(MAKE) idle-power $(revb_power)
+
+revb-ir-drop: $(revb_inputs) $(REVB_DIR)/tb.done
+	$(MAKE) ir-drop $(revb_power)
+
+# revision B's layout started from revision A's, so the start figures come from revision A's synthesized netlists
+revb-check-targets: $(revb_inputs)
+	@mkdir -p $(REVB_CHECKS)
+	@status=0; for level in $(LEVELS); do \
+	  log=$(REVB_CHECKS)/targets_$$level.log; \
+	  LEVEL=$$level STEP=start CHECK_DIR=$(REVB_CHECKS) $(PNR_RUN) scripts/check_targets.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  LEVEL=$$level STEP=final CHECK_DIR=$(REVB_CHECKS) BUILD_DIR=$(REVB_DIR) $(PNR_RUN) scripts/check_targets.tcl >> $$log 2>&1 || status=1; \
+	  grep -E "^(pass|open|FAIL|info) " $$log; \
+	done; \
+	exit $$status
+
 clean-revb:
 	rm -rf $(REVB_DIR)
 

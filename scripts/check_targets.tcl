@@ -1,7 +1,7 @@
 set level $::env(LEVEL)
 set step $::env(STEP)
 source [file join [file dirname [file normalize [info script]]] .. flow $level setup.tcl]
-set check_dir [file join $build_root check]
+set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : [file join $build_root check]}]
 file mkdir $check_dir
 set start_file [file join $check_dir targets_${level}_start.txt]
 

@@ -42,8 +42,11 @@ def flat_figures(folder, run):
 
 
 def main():
-    folder = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/flat")
-    columns = {level: level_figures(level) for level in LEVELS}
+    # --flat-only leaves out the level columns, for a build whose levels have no route summaries
+    arguments = [argument for argument in sys.argv[1:] if argument != "--flat-only"]
+    flat_only = len(arguments) < len(sys.argv) - 1
+    folder = pathlib.Path(arguments[0] if arguments else "build/flat")
+    columns = {} if flat_only else {level: level_figures(level) for level in LEVELS}
     for mode in ("func", "shift"):
         merged = {}
         for run in RUNS:
@@ -57,8 +60,9 @@ def main():
     print(f"{'figure (ps)':22}" + "".join(f"{name:>18}" for name in names))
     for row in rows:
         print(f"{row:22}" + "".join(f"{columns[name].get(row, '-'):>18}" for name in names))
-    print("The level columns are the route stage's summaries (functional mode); the top's skew there counts the")
-    print("slices' own trees from their views, and its register range covers the top's registers only.")
+    if not flat_only:
+        print("The level columns are the route stage's summaries (functional mode); the top's skew there counts the")
+        print("slices' own trees from their views, and its register range covers the top's registers only.")
 
 
 if __name__ == "__main__":

@@ -9,13 +9,13 @@ if {[info exists ::env(MUTATION)]} {
 
 # routed netlists and parasitics of both levels
 read_typical_libraries {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64}
-read_verilog [require_file build/nst_slice/final/nst_slice.v]
-read_verilog [require_file build/nst_top/final/nst_top.v]
+read_verilog [require_file [file join $build_root nst_slice final nst_slice.v]]
+read_verilog [require_file [file join $build_root nst_top final nst_top.v]]
 link_design nst_top
 read_sdc [require_file constraints/nst_top_func.sdc]
-read_spef [require_file build/nst_top/route/nst_top.spef]
+read_spef [require_file [file join $build_root nst_top route nst_top.spef]]
 foreach slice $slices {
-  read_spef -path $slice [require_file build/nst_slice/route/nst_slice.spef]
+  read_spef -path $slice [require_file [file join $build_root nst_slice route nst_slice.spef]]
 }
 set periods [lmap clock {clk ring_clk} { format "%s %.3f ns" $clock [expr {[get_property [get_clocks $clock] period] / 1000.0}] }]
 puts "corner: TT, $supply_voltage V, 25 C; [join $periods {, }]"
