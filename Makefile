@@ -240,18 +240,22 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the command at both levels, then the project's own checks; every part runs and each failure counts
-SIGNOFF_SCRIPTS := check-route check-constraints check-supplies check-targets scan-shift reset-x flat-timing idle-power ir-drop equiv
+# the command at both levels of both revisions, then the project's own checks; every part runs and each failure counts
+# One configuration runs at a time, since a whole run of the slice takes up to 34 GB.
+SIGNOFF_CONFIGS := nst_slice nst_top nst_slice_revb nst_top_revb
+SIGNOFF_SCRIPTS := check-route check-constraints check-supplies check-targets scan-shift reset-x flat-timing idle-power ir-drop equiv \
+  revb-checks equiv-revb-slice
 
-signoff: gds
+signoff: gds views revb-slice revb-slice-views revb-top
+	@echo "signoff: started $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"
 	@passed=0; failed=0; \
-	for level in $(LEVELS); do \
-	  if $(SIGNOFF) run signoff/$$level.toml; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$level failed"; fi; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  if $(SIGNOFF) run signoff/$$config.toml; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$config failed"; fi; \
 	done; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  if $(MAKE) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$target failed"; fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "signoff: $$passed passed, $$failed failed, ended $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"; \
 	test $$failed -eq 0
 
 # pictures of the placed levels, and of the routed ones from their GDS
