@@ -683,11 +683,13 @@ Between the levels
 
 Every slice output leaves from a register. For most slice ports the top's part
 of the path is 40% of the period (381 ps), which leaves about 540 ps inside the
-slice. The stall and the drain outputs are used by the top without another
-register. The stall runs to the crossbar in the west column, and the drain
-record goes straight to the port choice there and selects its staging line.
-For these outputs the top gets 70% of the period (666 ps), which leaves the
-slice about 255 ps from its register to the pin.
+slice. The stall is registered by the top next to the slice's pins
+(``stall_q`` of the intake crossbar), so the top's part is a short wire, a
+buffer and a setup, 20% of the period (190 ps). The drain record goes without
+another register to the port choice in the west column and selects its
+staging line there. For the drain outputs the top gets 60% of the period
+(571 ps), which leaves the slice 351 ps for the drain register, its output
+buffer and the wire to the slice's edge.
 The slice's ring ports get 40% of the ring period on each side.
 
 Window loop

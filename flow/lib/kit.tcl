@@ -32,7 +32,7 @@ proc read_kit_lefs {macro_lefs} {
   }
 }
 
-# slow: SS 0.63 V 100 C, typical: TT 0.70 V 0 C, fast: FF 0.77 V 25 C
+# slow: SS 0.63 V 100 C, typical: TT 0.70 V 25 C, fast: FF 0.77 V 0 C
 set corner_process [dict create slow SS typical TT fast FF]
 
 proc read_corners {macro_libs corners} {

@@ -25,7 +25,7 @@ set aspect_ratio 1.25
 set core_margin 1.08
 set macro_halo 2.0
 set slice_channel 11.8
-# slices in ring order: south-west, south-east, north-east, north-west of the array
+# slice places as column and row of the array: u_slice0 south-west, u_slice1 south-east, u_slice2 north-west, u_slice3 north-east
 set slice_places {u_slice0 {0 0} u_slice1 {1 0} u_slice2 {0 1} u_slice3 {1 1}}
 set buffer_channel 30.0
 set predictor_gap 20.0
