@@ -9,15 +9,13 @@ EQUIV_REMOVED_PORTS ?= scan_out
 EQUIV_BLOCKS_nst_top = nst_slice=$(SLICE_VIEW)
 EQUIV_GOLDEN_X_nst_slice ?= free
 EQUIV_GOLDEN_X_nst_top ?= dont_care
-# the top's registers find no partners from a free start, so its proof starts from both resets
-# held for the longer minimum length (16 cycles of clk)
-EQUIV_RESETS_nst_top ?= rst_n=0 ring_rst_n=0
-EQUIV_RESET_CYCLES_nst_top ?= 16
+# on the top every ladder through cells.v or adders.v spends its share of the budget without an
+# answer, so the top's job keeps the mapped stage of the hints alone, through which the ladder serves
+EQUIV_HINT_STAGES_nst_top ?= mapped
 
 .PHONY: equiv equiv-slice equiv-top
 
-# job, run and verdict: name, level, netlist, expected exit, job options, and the pending key under
-# which a run without an answer stays open; a run that finds a difference always fails
+# job, run and verdict: name, level, netlist, expected exit and job options
 # the thread count goes into the job, because eqcheck takes no --threads beside --config,
 # and the exit is read back from the report, so that a run that never started cannot pass for a verdict
 define equiv_prove
@@ -32,15 +30,12 @@ define equiv_prove
 	reported=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["exit_code"])' report.json 2>/dev/null || echo none); \
 	echo "$(1): exit $$status: $$(sed -n 's/.*Verdict: //p' run.log | tail -1 | cut -c1-400)"; \
 	sed -n 's/.*Elapsed (wall clock) time (h:mm:ss or m:ss): /$(1): wall time /p; s/.*Maximum resident set size (kbytes): /$(1): peak kB /p' time.txt; \
-	if test "$$status" = 2 -a "$$reported" = 2 -a -n "$(6)" && grep -q "^$(6) " $(CURDIR)/signoff/pending; then \
-	  echo "open $(6): no answer, listed as pending"; exit 0; \
-	fi; \
 	test "$$status" = "$(4)" -a "$$reported" = "$(4)" || { echo "$(1): expected exit $(4), got $$status (report: $$reported)"; tail -5 run.log; exit 1; }
 endef
 
 # the RTL against a netlist, by the synthesis hints, with free registers
 equiv_rtl = --hints build/$(1)/synth/hints --golden-x $(EQUIV_GOLDEN_X_$(1)) \
-  $(foreach reset,$(EQUIV_RESETS_$(1)),--reset $(reset)) $(if $(EQUIV_RESETS_$(1)),--reset-cycles $(EQUIV_RESET_CYCLES_$(1)))
+  $(foreach stage,$(EQUIV_HINT_STAGES_$(1)),--hint-stage $(stage))
 # the synthesized netlist against the routed one, register by register
 equiv_layout = --golden build/$(1)/synth/synth.v
 
@@ -50,11 +45,12 @@ equiv-slice:
 	$(call equiv_prove,nst_slice,nst_slice,build/nst_slice/final/nst_slice.v,0,$(call equiv_rtl,nst_slice))
 
 # the top is proved in two steps: layout kept the synthesized logic register by register, and
-# synthesis kept the RTL; only the second may end without an answer while pending lists it
+# synthesis kept the RTL; each step has its own bad case
 equiv-top:
 	$(call equiv_prove,top_layout_and_or,nst_top,build/nst_top/final/nst_top.v,1,$(call equiv_layout,nst_top) --case tests/cases/equiv_top_and_or.txt)
 	$(call equiv_prove,nst_top_layout,nst_top,build/nst_top/final/nst_top.v,0,$(call equiv_layout,nst_top))
-	$(call equiv_prove,nst_top,nst_top,build/nst_top/synth/synth.v,0,$(call equiv_rtl,nst_top),top_equivalence)
+	$(call equiv_prove,top_rtl_and_or,nst_top,build/nst_top/synth/synth.v,1,$(call equiv_rtl,nst_top) --case tests/cases/equiv_top_rtl_and_or.txt)
+	$(call equiv_prove,nst_top,nst_top,build/nst_top/synth/synth.v,0,$(call equiv_rtl,nst_top))
 
 equiv:
 	@status=0; for target in equiv-slice equiv-top; do \

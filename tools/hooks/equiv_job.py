@@ -9,6 +9,7 @@ import os
 import pathlib
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 
@@ -93,6 +94,31 @@ def needed_keys(hints):
     return keys
 
 
+def staged_hints(source, target, stages):
+    # hints.lec names the middle stages and the guide through them; only the chosen ones are copied,
+    # with the register record that the ladder reads
+    shutil.rmtree(target, ignore_errors=True)
+    target.mkdir(parents=True)
+    lines = []
+    found = set()
+    for line in (source / "hints.lec").read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["middle"]:
+            if words[1] not in stages:
+                continue
+            found.add(words[1])
+            shutil.copyfile(source / words[2], target / words[2])
+        elif words[:1] == ["guide"]:
+            line = " ".join(["guide"] + [stage for stage in words[1:] if stage in stages])
+        lines.append(line)
+    missing = [stage for stage in stages if stage not in found]
+    if missing:
+        fail(f"{source / 'hints.lec'} names no stage {' '.join(missing)}")
+    shutil.copyfile(source / "ladder.txt", target / "ladder.txt")
+    (target / "hints.lec").write_text("\n".join(lines) + "\n")
+    return target
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -103,14 +129,13 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--design", help="design file, designs/LEVEL.json by default")
     parser.add_argument("--hints")
+    parser.add_argument("--hint-stage", action="append", default=[], metavar="STAGE")
     parser.add_argument("--golden", metavar="NETLIST")
     parser.add_argument("--out", required=True)
     parser.add_argument("--synth", default="gatesyn")
     parser.add_argument("--block", action="append", default=[], metavar="NAME=VIEW")
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], metavar="NAME=VALUE")
-    parser.add_argument("--reset", action="append", default=[], metavar="NAME=VALUE")
-    parser.add_argument("--reset-cycles", type=int, default=0)
     parser.add_argument("--golden-x", choices=("free", "dont_care"), default="free")
     parser.add_argument("--case")
     parser.add_argument("--threads", type=int, default=4)
@@ -128,14 +153,16 @@ def main():
     if not netlist.is_file():
         fail(f"no netlist {args.netlist}")
     if args.golden:
-        if args.hints or args.reset or args.golden_x != "free":
-            fail("a netlist reference takes no hints, reset or golden_x")
+        if args.hints or args.hint_stage or args.golden_x != "free":
+            fail("a netlist reference takes no hints or golden_x")
     else:
         if not args.hints:
             fail("the RTL reference needs --hints")
         hints = pathlib.Path(os.path.realpath(args.hints))
         if not (hints / "hints.lec").is_file():
             fail(f"no hints.lec in {args.hints}")
+        if args.hint_stage:
+            hints = staged_hints(hints, inputs_dir / "hints", args.hint_stage)
     case = pathlib.Path(args.case) if args.case else None
 
     design = json.loads(pathlib.Path(args.design or f"designs/{args.level}.json").read_text())
@@ -183,15 +210,6 @@ def main():
             fail(f"{name} is not an input of {args.level}")
         constants[name] = value
 
-    resets = {}
-    for item in args.reset:
-        name, value = item.split("=", 1)
-        if name not in netlist_inputs:
-            fail(f"{name} is not an input of {args.level}")
-        resets[name] = value
-    if resets and args.reset_cycles < 1:
-        fail("a reset needs --reset-cycles")
-
     if args.golden:
         # both are netlists of cells that keep the register names, so the claim is one to one
         job = [
@@ -220,10 +238,6 @@ def main():
         job.append("control_rule: off")
     if constants:
         job.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}")
-    # both designs start from the reset, so that the registers pair up from a state that the RTL reaches
-    if resets:
-        job.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in resets.items()) + "}")
-        job.append(f"reset_cycles: {args.reset_cycles}")
     if args.golden:
         job.append("clock_gates: as_enables")
     else:
