@@ -13,14 +13,13 @@ specification, section Top ports.
 
 Every figure below names the run of the run table, or the check, that made
 it. The slice's figures are those of slice run 34. The top's are those of top
-run 41 where that run recorded them, and otherwise name the earlier run that
-did. Run 41 was built from the RTL before the record
-queues gained their parking registers (the interface specification, section
-Fill and drain), so the top's figures will change when it is rebuilt. The
-SRAM macros have timing views for the typical corner only, derated by 10% at
-every corner, and no power model. Every timing, power and IR figure therefore
-rests on those models and is an estimate until characterized views replace
-them. The block is not signed off (see `Status`_).
+run 42, which was built from the RTL with the parking registers of the record
+queues (the interface specification, section Fill and drain), unless a figure
+names an earlier run. The SRAM macros have timing views for the typical
+corner only, derated by 10% at every corner, and no power model. Every
+timing, power and IR figure therefore rests on those models and is an
+estimate until characterized views replace them. The block is not signed off
+(see `Status`_).
 
 Outline and layers
 ------------------
@@ -34,7 +33,7 @@ is wide.
 ==============  ======================  ======================  ============
 level           die                     core                    run
 ==============  ======================  ======================  ============
-``nst_top``     317.736 x 396.900 um    315.576 x 394.740 um    top run 41
+``nst_top``     317.736 x 396.900 um    315.576 x 394.740 um    top run 42
                 (126,107 um2)
 ``nst_slice``   119.880 x 145.800 um    117.720 x 143.640 um    slice run 34
                 (17,478.5 um2)
@@ -44,7 +43,11 @@ The outline is frozen with the RTL (the design plan, section RTL freeze). It
 is larger than the specification's goal of 107,000 um2, because the 2,048
 response wires between the staging lines and the port registers need the
 60 um column. A column of 33 um overflowed global routing in every floorplan
-that was tried (top runs 18, 39 and 40).
+that was tried (top runs 18, 39 and 40). The top's own cells therefore fill
+little of its area. On top run 42 they cover 15,349.3 um2, 6.5% of them are
+SLVT cells, and the top's own utilization is 26.5% at the start and 35.5%
+routed, against a target of 60% that stands in the pending list
+(``make check-targets``).
 
 Pins
 ~~~~
@@ -114,32 +117,38 @@ in the chip's grid above M8 is outside the block's budget.
 
 The specification's limit is a static drop of 2.5% on each rail for the whole
 block. The drops of the two levels add, because the slices' current flows
-through the top's grid, so the two levels split the limit.
+through the top's grid, so the two levels split the limit into shares of 0.5%
+for the slice and 2.0% for the top. ``make ir-drop`` judges each level against
+its share and fails as well when the two levels together exceed 2.5% on
+either rail (verdict ``ir_drop_sum``). The figures below are those of
+``make ir-drop`` on slice run 34 and top run 42.
 
-==============  ======  ================  =====================================
-level           share   worst drop        check
-==============  ======  ================  =====================================
-``nst_slice``   0.5%    0.41% on ``VDD``  IR check of the sign-off command,
-                        (2.87 mV), 0.40%  slice run 34, fed over the slice's
-                        on ``VSS``        M6 pins
-``nst_top``     2.0%    1.04% on ``VDD``  the project's check ``make ir-drop``,
-                        (7.31 mV)         top run 38, with each slice's current
-                                          spread over the top's vias to its
-                                          M6 pins
-together        2.5%    1.45%             sum of the two rows
-==============  ======  ================  =====================================
+==============  ======  ===========================  ===========================
+level           share   worst drop on ``VDD``        worst drop on ``VSS``
+==============  ======  ===========================  ===========================
+``nst_slice``   0.5%    0.35% (2.48 mV)              0.42% (2.93 mV)
+``nst_top``     2.0%    1.04% (7.30 mV)              0.94% (6.60 mV)
+together        2.5%    1.40%                        1.36%
+==============  ======  ===========================  ===========================
 
-Both analyses count 4 mW for each 256x64 or 128x64 macro and 7 mW for each
-64x256 macro, because the macros have no power model, so every IR figure is
-an estimate. ``make ir-drop`` is a static analysis at the typical corner
-(0.70 V), with each slice's power taken from its activity in the top's workload
-run. The sign-off command draws 41.15 mW for each slice, the figure of its own
-power check on slice run 34. The sign-off command's own IR
-check reads 1.71% on ``VDD`` at the top of run 38, because it draws each
-slice's whole current at one node in the slice's middle, where the layout has
-no supply pin. That row stands in the pending list as a fault of the command,
-with ``make ir-drop`` in its place. IR drop has not been measured on top
-run 41.
+The slice's row is the worst of the four slices, each fed over its own M6
+pins. The top's analysis spreads each slice's current over the top's vias to
+those pins. ``make ir-drop`` is a static analysis at the typical corner
+(0.70 V), with each slice's power taken from its activity in the top's
+workload run. It counts 4 mW for each 256x64 or 128x64 macro and 7 mW for
+each 64x256 macro, because the macros have no power model, so every IR
+figure is an estimate.
+
+The sign-off command runs an IR check of its own, and draws 41.15 mW for each
+slice, the figure of its own power check on slice run 34. On top run 38 that
+check read 1.71% on ``VDD`` against the top's earlier share of 1.5%. It is
+being run again on the top against 2.0% in a whole sign-off run, and its
+result is given under `Status`_.
+
+The standard cells of the whole block draw 116.36 mW in the top's workload
+run at the typical corner and 10.45 mW when the block is idle. Idle power is
+thus 9.0% of full load, within the specification's limit of 15%
+(``make idle-power``, top run 42).
 
 Clocks
 ------
@@ -161,25 +170,29 @@ is SS at 0.63 V and 100 C. The top's ``clk`` tree is balanced to the slices'
 insertion delay, which the slice's timing views carry, and the Liberty views
 of each level carry the level's own insertion delay in every clock arc.
 
-=============================================  ==================  ==============
-figure at the slow corner                      slice, run 34       top, run 41
-=============================================  ==================  ==============
-``clk`` insertion, mean register arrival       360.5 ps (355.0     not recorded
-                                               to 368.9 ps)
-``ring_clk`` insertion, mean register arrival  133.9 ps            not recorded
-``clk`` skew of the level alone                13.9 ps             not recorded
-``clk`` skew across both levels, slow / fast   ..                  80.9 / 43.6 ps
-=============================================  ==================  ==============
+=============================================  ==================  ==================
+figure at the slow corner                      slice, run 34       top, run 42
+=============================================  ==================  ==================
+``clk`` insertion, mean register arrival       360.5 ps (355.0     737.3 ps (708.7
+                                               to 368.9 ps)        to 776.5 ps)
+``clk`` mean arrival at the memories           ..                  746.4 ps
+``clk`` arrival at the slices' clock pins      ..                  738.4 ps (726.8
+                                                                   to 752.4 ps)
+``ring_clk`` insertion, mean register arrival  133.9 ps            477.3 ps (468.3
+                                                                   to 478.7 ps)
+``clk`` skew of the level alone                13.9 ps             67.9 ps
+``ring_clk`` skew of the level alone           ..                  15.1 ps
+``clk`` skew across both levels, slow / fast   ..                  67.9 / 34.1 ps
+=============================================  ==================  ==================
 
-The slice's insertion figures are those of its timing views, and the
-skew across both levels is that of ``make flat-timing``, against the
-specification's limit of 120 ps. Top run 41 started from the placement of
-run 38 and added delay cells on the leaves' paths, which raised the skew
-across both levels by 17.7 ps. Run 38
-recorded a mean ``clk`` register arrival of 762.9 ps at the top and 70.5 ps
-of skew in the top alone. The port budgets below count from that arrival.
-With 5% derates on both sides of a port path, an insertion of about 760 ps
-costs the port paths about 75 ps of their budget (top run 38).
+The slice's insertion figures are those of its timing views. The top's come
+from the route stage of top run 42. Its register arrivals cover the top's own
+registers, and its skew over all sinks counts the slices' trees from their
+views. The skew across both levels is that of ``make flat-timing``, against
+the specification's limit of 120 ps. The port budgets below count from the
+mean ``clk`` register arrival, which is 737.3 ps in the top alone. With 5%
+derates on both sides of a port path, an insertion of that size costs the
+port paths about 74 ps of their budget.
 
 Resets
 ------
@@ -288,19 +301,32 @@ pin by one period of its own clock (952 ps and 5 ns), with no hold check.
 
 The levels meet their constraints with the following slack.
 
-=============================================  ==================  ==============
-figure                                         slice, run 34       top, run 41
-=============================================  ==================  ==============
-setup, slow corner, functional mode            +22.0 ps            +10.9 ps
-hold, fast corner                              +6.7 ps             +11.5 ps
-setup across both levels, functional mode      ..                  +10.8 ps
-hold across both levels, both modes            ..                  +6.7 ps
-=============================================  ==================  ==============
+=================================================  ==================  ==============
+figure                                             slice, run 34       top, run 42
+=================================================  ==================  ==============
+setup, slow corner, functional mode                +22.0 ps            +10.5 ps
+hold, fast corner, functional mode                 +6.7 ps             +11.0 ps
+setup, fast corner, functional mode                +244.0 ps           +209.8 ps
+hold, slow corner, functional mode                 +20.4 ps            +29.3 ps
+setup, slow corner, shift mode                     +204.4 ps           ..
+hold, fast corner, shift mode                      +6.7 ps             ..
+setup across both levels, functional mode, slow    ..                  +3.4 ps
+setup across both levels, shift mode, slow         ..                  +204.4 ps
+hold across both levels, both modes, fast          ..                  +6.7 ps
+=================================================  ==================  ==============
 
-The figures of each level alone come from the flow's route stage, and those
-across both levels from ``make flat-timing``. All of them are estimates,
-because they rest on the typical-only SRAM views. The worst hold across both
-levels is a scan hop inside every slice's waiter allocator.
+The functional figures of each level alone come from the flow's route stage,
+the slice's shift-mode figures from the flow's timing of the routed slice in
+``make revb-slice``, and those across both levels from ``make flat-timing``.
+All of them are estimates, because they rest on the typical-only SRAM views.
+
+The worst setup across both levels runs from ``l1_fill_data[30]`` into
+``u_l1_if``, a path with +12.9 ps in the top alone. Its input delay counts
+from the clock's mean arrival, which flat timing takes over the slices'
+registers too (741.5 ps against 732.1 ps in the top alone). That accounts for
+9.4 ps of the 9.5 ps that the path loses across both levels. The worst hold
+across both levels is the slice's own scan hop in the waiter allocator
+``u_alloc`` of every slice.
 
 Views
 ~~~~~
@@ -315,6 +341,7 @@ view                                      content
 ========================================  ==================================================
 ``<level>.gds``                           layout, merged from the final DEF, and for the
                                           top with the slice's layout inside
+``<level>.odb``                           routed database of the final stage
 ``<level>.lef``                           abstract with pins, supply pins and blockages
 ``<level>_SS.lib``, ``_TT.lib``,          Liberty of the functional mode at SS (0.63 V,
 ``_FF.lib``                               100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
@@ -330,8 +357,29 @@ driving cell, so no driver delay is counted into the arcs. The shift mode is
 given by its SDC only. The slice's LEF and Liberty are those that the top was
 built with.
 
-Revision B has no ``views`` target of its own. Its views are written by three
-targets.
+Both levels are proved equal from the RTL to the routed netlist
+(``make equiv``). The routed netlist of each level is proved equal to its
+synthesized netlist, and the synthesized netlist to the RTL. The top's second
+step holds for top run 42 from any power-up state (the run record Equivalence
+of the top with the RTL, section Results).
+
+``make revb-views`` writes the views of revision B in the same form, with a
+``MANIFEST`` in each folder, and builds the targets below first where needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - folder
+     - views
+   * - ``build/views/revb/nst_slice/``
+     - the slice after the ECO, with LEF and the Liberty of SS, TT and FF
+       written by revision A's abstract stage on the ECO layout, and its
+       database, GDS, netlist, SPEF and the SDC of each mode
+   * - ``build/views/revb/nst_top/``
+     - the frozen top, with its database, GDS, netlist, SPEF and the SDC of
+       each mode, and its LEF and Liberty written again on revision B's
+       slice views, one corner a session
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +387,7 @@ targets.
 
    * - target
      - folder
-     - views
+     - content
    * - ``make revb-slice``
      - ``build/revb/nst_slice/final/``
      - the routed slice after the ECO, as GDS, DEF, netlist and SPEF
@@ -353,8 +401,13 @@ targets.
        ``route/``)
 
 Revision B uses the constraints of revision A. Its top is revision A's routed
-top, so revision A's LEF of the top stands for both revisions. A Liberty view
-of revision B's top has not been built.
+top, and only the top's LEF and Liberty are written again for it.
+
+``make handoff-reports`` copies the sign-off command's timing, power and IR
+reports of the four configurations (``nst_slice``, ``nst_top``,
+``nst_slice_revb`` and ``nst_top_revb``) from ``build/signoff/<config>/`` to
+``build/views/reports/<config>/``. It fails for every configuration that has
+no report, so a hand-off cannot go out without them.
 
 Rules for the chip and software
 -------------------------------
@@ -410,34 +463,56 @@ interface specification, section Intake stall.
      - the same as revision A
    * - slice layout
      - slice run 34
-     - slice run 34 with one ECO, 29 cells added or changed in each slice
-       (``make revb-slice``)
-   * - slice setup and hold, both modes
-     - functional +22.0 ps and +6.7 ps (slice run 34)
-     - unchanged (``make revb-slice``)
+     - slice run 34 with one ECO, 29 cells changed in each slice and 36 fill
+       cells removed (``make revb-slice``)
+   * - slice setup and hold
+     - functional +22.0 ps and +6.7 ps, shift +204.4 ps and +6.7 ps
+     - unchanged in both modes (``make revb-slice``)
    * - slice views
      - slice run 34
-     - LEF identical, no Liberty arc moved by more than 0.25 ps
+     - pins and obstructions identical, 63 of 458 arcs differ at SS
        (``make revb-slice-views``)
    * - top layout
-     - top run 41
-     - top run 41, unchanged
+     - top run 42
+     - top run 42, unchanged
    * - top alone, setup and hold
-     - +10.9 ps and +11.5 ps
-     - +10.9 ps and +11.5 ps on revision B's slice views, and +270.6 ps of
-       setup and +60.8 ps of hold on the paths from the slices' stall pins
-       (``make revb-top``)
+     - +10.5 ps and +11.0 ps
+     - +10.5 ps and +11.0 ps on revision B's slice views, and +337.2 ps of
+       setup and +57.1 ps of hold on the paths from the slices' ``req_stall``
+       pins (``make revb-top``)
+   * - the project's checks across both levels
+     - the figures given above
+     - all six pass with the figures of revision A (``make revb-checks``)
+   * - routed slice against the RTL
+     - equal (``make equiv``)
+     - equal to the patched RTL (``make equiv-revb-slice``)
 
 The ECO wires seven of the 64 spare cells that revision A placed in each
 slice's allocator, sizes them up and moves them beside the stall logic,
 because their first place lies about 150 um away. Every other cell stays
 locked, so the other 22 of the 29 are fill cells placed in the sites that the
-move leaves open. The sign-off configuration of revision B freezes each level
-against revision A's routed layout and allows at most 300 cells added and
-moved. In shift mode the sign-off command read +214.1 ps of setup and +6.7 ps
-of hold on slice run 34, and the flow's shift-mode figures of the two
-revisions are not recorded. No flat timing, IR drop or sign-off figure of
-revision B is recorded yet.
+move leaves open, and the 36 fill cells under the spares' new places are
+removed. The sign-off configuration of revision B freezes each level against
+revision A's routed layout and allows at most 300 cells added and moved. The
+slice's timing is the flow's timing of the routed slice of each revision,
+which gives the same setup and hold in both modes.
+
+All but one of the arcs that differ of the slice's views moved by 0.27 ps or
+less. The setup of the ``fill_valid`` input rose by 39.8 ps at SS (25.8 ps at
+FF), because the fill-pending bit that it sets now feeds the stall. The
+minimum period arc of the clock rose by 22.3 ps at TT and 18.5 ps at FF, and
+the insertion delays moved by at most 0.1 ps. The top keeps its figures of
+run 42 on these views, so the paths into ``fill_valid`` keep at least
++10.5 ps.
+
+``make revb-checks`` runs the six checks of revision A on revision B's slice
+inside top run 42. All six pass with the figures of revision A: flat timing
+as given above, scan shift through the 16 chains of the slice and the 90 of
+the top, reset from unknown, idle power at 9.0% of full load, IR drop as in
+the table above, and the targets. ``make equiv-revb-slice`` proved the routed
+slice of revision B equal to the patched RTL in 49 s, after its bad case,
+revision A's routed slice against the same RTL, was found unequal. The
+sign-off command's figures of revision B are given under `Status`_.
 
 Status
 ------
