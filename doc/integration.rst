@@ -259,8 +259,10 @@ top chains  flops             slice chains          ``ring_clk`` chain
 
 Every other chain is on ``clk``.
 
-The chains hold 63 to 717 flops each (``make scan-shift`` on slice run 34 and
-top run 35), so one load takes 717 shift cycles. The check traces every chain
+The chains hold 63 to 732 flops each (``make scan-shift`` on slice run 34 and
+top run 42: 692 to 693 on the slices' ``clk`` chains, 68 on their ring chains,
+731 to 732 on the top's ``clk`` chains and 63 on its ring chain), so one load
+takes 732 shift cycles. The check traces every chain
 of the routed netlists against this numbering and shifts a pattern through
 each of them in simulation.
 
@@ -481,7 +483,8 @@ interface specification, section Intake stall.
        setup and +57.1 ps of hold on the paths from the slices' ``req_stall``
        pins (``make revb-top``)
    * - the project's checks across both levels
-     - the figures given above
+     - all six pass with the figures given above (flat timing, scan shift,
+       reset from unknown, idle power, IR drop and targets)
      - all six pass with the figures of revision A (``make revb-checks``)
    * - routed slice against the RTL
      - equal (``make equiv``)
