@@ -244,9 +244,9 @@ ci:
 # One configuration runs at a time, since a whole run of the slice takes up to 34 GB.
 SIGNOFF_CONFIGS := nst_slice nst_top nst_slice_revb nst_top_revb
 SIGNOFF_SCRIPTS := check-route check-constraints check-supplies check-targets scan-shift reset-x flat-timing idle-power ir-drop equiv \
-  revb-checks equiv-revb-slice
+  revb-checks equiv-revb-slice handoff-reports
 
-signoff: gds views revb-slice revb-slice-views revb-top
+signoff: gds views revb-slice revb-slice-views revb-top revb-views
 	@echo "signoff: started $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"
 	@passed=0; failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \

@@ -79,9 +79,29 @@ $(KLAYOUT) -zz -rd in_def=build/$(1)/final/$(1).def -rd top=$(1) -rd tech=$(FLOW
 endef
 
 define copy_views
-cp build/$(1)/final/$(1).v build/$(1)/route/$(1).spef $(@D)/
+cp build/$(1)/final/$(1).odb build/$(1)/final/$(1).v build/$(1)/route/$(1).spef $(@D)/
 cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(@D)/
-cd $(@D) && sha256sum $(1).gds $(1).lef $(foreach process,SS TT FF,$(1)_$(process).lib) $(1).v $(1).spef $(1)_func.sdc $(1)_shift.sdc > MANIFEST
+cd $(@D) && sha256sum $(1).odb $(1).gds $(1).lef $(foreach process,SS TT FF,$(1)_$(process).lib) $(1).v $(1).spef $(1)_func.sdc $(1)_shift.sdc > MANIFEST
 @cat $(@D)/MANIFEST
 touch $@
 endef
+
+# the sign-off command's timing, power and IR reports, as the last run of each configuration left them
+# A configuration without a report fails, so that a hand-off never goes out without its reports.
+HANDOFF_CONFIGS ?= nst_slice nst_top nst_slice_revb nst_top_revb
+
+.PHONY: handoff-reports
+handoff-reports:
+	@status=0; \
+	for config in $(HANDOFF_CONFIGS); do \
+	  source=build/signoff/$$config; target=build/views/reports/$$config; \
+	  if ! test -f $$source/report.json; then echo "FAIL handoff-reports: no sign-off report in $$source"; status=1; continue; fi; \
+	  rm -rf $$target && mkdir -p $$target && cp $$source/report.json $$target/; \
+	  for group in timing power ir; do \
+	    test -d $$source/$$group || { echo "FAIL handoff-reports: $$config has no $$group reports"; status=1; continue; }; \
+	    (cd $$source && find $$group -type f \( -name '*.rpt' -o -name '*.tsv' -o -name '*.csv' -o -name '*.txt' \) \
+	      -exec cp --parents {} $(CURDIR)/$$target/ \;); \
+	  done; \
+	  echo "$$config: $$(find $$target -type f | wc -l) files in $$target"; \
+	done; \
+	exit $$status

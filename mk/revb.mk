@@ -211,6 +211,34 @@ revb-check-targets: $(revb_inputs)
 	done; \
 	exit $$status
 
+# revision B's hand-off views: the ECO slice, and the frozen top with its timing views written again on revision B's slice views
+REVB_HANDOFF := build/views/revb
+.PHONY: revb-views
+revb-views: $(REVB_HANDOFF)/nst_slice/done $(REVB_HANDOFF)/nst_top/done
+
+$(REVB_HANDOFF)/nst_slice/done: $(REVB_VIEWS)/done $(REVB_DIR)/nst_slice/final/nst_slice.gds
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp $(revb_slice_views) $(REVB_DIR)/nst_slice/final/nst_slice.odb $(REVB_DIR)/nst_slice/final/nst_slice.gds \
+	  $(REVB_DIR)/nst_slice/final/nst_slice.v $(REVB_DIR)/nst_slice/final/nst_slice.spef $(@D)/
+	cp constraints/nst_slice_func.sdc constraints/nst_slice_shift.sdc $(@D)/
+	cd $(@D) && sha256sum * > MANIFEST
+	@cat $(@D)/MANIFEST
+	touch $@
+
+# one corner a session, as for revision A
+$(REVB_HANDOFF)/nst_top/done: $(REVB_TOP)/final/nst_top.gds $(REVB_VIEWS)/done flow/nst_top/abstract.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)/logs
+	for corner in slow typical fast; do \
+	  BUILD_DIR=$(REVB_DIR) CORNER=$$corner VIEW_DIR=$(@D) $(PNR_RUN) flow/nst_top/abstract.tcl > $(@D)/logs/$$corner.log 2>&1 \
+	    || { tail -40 $(@D)/logs/$$corner.log; exit 1; }; \
+	done
+	rm -rf $(@D)/work
+	cp $(REVB_TOP)/final/nst_top.odb $(REVB_TOP)/final/nst_top.gds $(REVB_TOP)/final/nst_top.v $(REVB_TOP)/route/nst_top.spef $(@D)/
+	cp constraints/nst_top_func.sdc constraints/nst_top_shift.sdc $(@D)/
+	cd $(@D) && sha256sum nst_top.* nst_top_* > MANIFEST
+	@cat $(@D)/MANIFEST
+	touch $@
+
 clean-revb:
 	rm -rf $(REVB_DIR)
 
