@@ -219,9 +219,10 @@ model:
 	$(MAKE) -C model
 
 # both benches pass and the RTL is frozen, so mutants and coverage run at both levels
+# the top's two mutant proofs take up to 29 GB each, and side by side they ran out of memory, so they run one at a time
 bench:
 	$(SIGNOFF) run signoff/nst_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_nst_slice
-	$(SIGNOFF) run signoff/nst_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_nst_top
+	$(SIGNOFF) run signoff/nst_top.toml --only lock,design,bench,coverage,mutants -j 1 --out build/signoff/bench_nst_top
 
 # every part runs, so that the flow goes as far as it can when the bench fails,
 # and the top is synthesized in a make of its own, after the slice views exist.
