@@ -242,7 +242,8 @@ ci:
 	test $$failed -eq 0
 
 # the command at both levels of both revisions, then the project's own checks; every part runs and each failure counts
-# One configuration runs at a time, since a whole run of the slice takes up to 34 GB.
+# One configuration runs at a time, since a whole run of the slice takes up to 34 GB, and each on SIGNOFF_JOBS cores.
+SIGNOFF_JOBS ?= 2
 SIGNOFF_CONFIGS := nst_slice nst_top nst_slice_revb nst_top_revb
 SIGNOFF_SCRIPTS := check-route check-constraints check-supplies check-targets scan-shift reset-x flat-timing idle-power ir-drop equiv \
   revb-checks equiv-revb-slice handoff-reports
@@ -251,7 +252,7 @@ signoff: gds views revb-slice revb-slice-views revb-top revb-views
 	@echo "signoff: started $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"
 	@passed=0; failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  if $(SIGNOFF) run signoff/$$config.toml; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$config failed"; fi; \
+	  if $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$config failed"; fi; \
 	done; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  if $(MAKE) $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$target failed"; fi; \
