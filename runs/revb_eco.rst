@@ -85,11 +85,36 @@ slow and 34.1 ps fast), scan shift through all 16 slice and 90 top chains,
 reset from unknown, idle power (9.0 %), IR drop (slice 0.42 %, top 1.04 %,
 both together 1.40 %) and the targets.
 
+Sign-off
+--------
+
+The sign-off command ran on revision B's configurations in part (``--only``,
+one core). The slice passed::
+
+    PASS  frozen       7 of 7 items passed, 115 s
+            note: placement: frozen.except allows 7 changes
+    PASS  equiv        6 of 6 items passed, 1903 s
+    PASS  electrical   13 of 13 items passed, 4120 s
+    PASS  slack        36 of 36 items passed, 4121 s
+    figures: period_ns=0.952 setup_slack_ns=0.027853 hold_slack_ns=0.006709 cells_added_and_moved=7
+
+The command counts 7 cells added and moved, since it does not count fill
+cells. Its goals check ended in an error only because the die area is not
+measured in a run without the placement groups. The top passed equiv (6 of
+6), electrical and slack (48 of 48, +1.6 ps of setup and +10.9 ps of hold).
+Its frozen check could not run::
+
+    ERROR frozen       0 of 1 items passed, 38 s
+            error run: frozen.start is the final layout itself
+
+The ECO leaves the top unchanged, so its final DEF equals revision A's, and
+the command refuses such a start. The row stands in the pending list as a
+fault of the command. The other groups of revision B were not run.
+
 Not run here
 ------------
 
-The sign-off command's runs of revision B's configurations are recorded in
-the sign-off records. The directed test of the case that the rule is for
+The directed test of the case that the rule is for
 (``fill_margin``) did not make a fill wait on allocation in revision A, so it
 shows no difference between the revisions beyond the lowest free count of
 bank 0 (0 in revision A, 2 in revision B); this stays a listed miss in the
