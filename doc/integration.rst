@@ -520,16 +520,17 @@ sign-off command's figures of revision B are given under `Status`_.
 Status
 ------
 
-The block is not signed off. The slice of run 34 passed 23 checks of the
-sign-off command and failed only the record check, for want of a row that
-the command has since written. The four checks that wait for the command's
-constraint audit (clocks, sdc, constrained and exceptions) have not completed
-at either level, and the project's constraint check and flat timing stand in for
-them. The top of run 38 passed size, crossings, power, slack in both modes at
-every corner, and routing. Its IR check is open as described above, and its
-design-rule check was stopped after 40 of 256 windows, so the top's layout
-rules are judged only by the router's check (0 violations). The proof of the
-top's synthesized netlist against its RTL ends without an answer, while the
-routed top is proved equal to its synthesized netlist. Top run 41 and
-revision B have no sign-off run yet. Every open item stands in the pending
-list with its best figure.
+The block is not signed off, and neither level has a whole run of the
+sign-off command that ended. On slice run 34 the command passed every check
+but the four that wait for its constraint audit (clocks, sdc, constrained and
+exceptions), which has not ended at either level; the project's constraint
+check and flat timing stand in for them. On top run 42 it passed 19 groups,
+among them slack in both modes at every corner (+1.6 ps of setup and +10.9 ps
+of hold), IR drop (1.01 % against the top's share of 2.0 %), crossings,
+equivalence, LVS, and drc on its draw of 256 of the die's 1,280 windows. Both
+levels are proved equal to their RTL (``make equiv``). Revision B passed the
+command's frozen, equivalence, electrical and slack checks in the slice, and
+equivalence, electrical and slack at the top, whose frozen check the command
+refuses because the ECO leaves the top unchanged. The runs are recorded in
+the sign-off record of slice run 34 and top run 42 and in the ECO record.
+Every open item stands in the pending list with its best figure.
