@@ -101,7 +101,12 @@ The top's groups that the stopped whole run had not reached (mutants, gatesim,
 routing, goals, faults, levels and record) were started in a run of their own
 on one core, with ``--record``, because the top's two mutant proofs take up
 to 29 GB each and one was ended by the kernel for want of memory when the two
-ran side by side. Until that run ends, those groups have no result on run 42.
+ran side by side. Its routing group passed::
+
+    PASS  routing      6 of 6 items passed, 4821 s
+
+The other groups of that run had not ended when this record was written, and
+have no result on run 42 here.
 
 The constraint audit of either level was not run to its end, and the slice
 has no whole run on these layouts. Revision B's configurations were run in
