@@ -105,8 +105,22 @@ ran side by side. Its routing group passed::
 
     PASS  routing      6 of 6 items passed, 4821 s
 
-The other groups of that run had not ended when this record was written, and
-have no result on run 42 here.
+Its gate-level group failed on the routed netlist::
+
+    FAIL  gatesim      12 of 24 items passed, 5640 s
+            fail final/test=workload: fails from seed1: %Error: nst_fill_drain.sv:296: Assertion failed in
+              nst_top_tb.dut.u_u_slice0.u_drain: 'assert' failed.
+
+All 12 runs of the synthesized top passed, and all 12 runs of the routed top
+stopped at 1 ns, in the first cycle after reset, on the drain's check that no
+credit comes back while all six are held. At the top the slices run as RTL
+inside the top's netlist. The cause was not traced before this record was
+written. The top's credit register and the slice's reset stage are both
+loaded in the first clock edges of a random start, and the routed netlist adds
+clock tree and clock gate cells, which a simulation without delays can order
+differently from the synthesized one. Until the cause is shown, the miss
+stands in the pending list. The other groups of that run had not ended when
+this record was written, and have no result on run 42 here.
 
 The constraint audit of either level was not run to its end, and the slice
 has no whole run on these layouts. Revision B's configurations were run in
