@@ -26,7 +26,7 @@ macro_lefs_nst_top := $(foreach macro,fakeram7_64x256 fakeram_256x64,$(FLOW_HOME
 block_gds_nst_slice :=
 block_gds_nst_top := build/nst_slice/final/nst_slice.gds
 
-.PHONY: all synth slice top place clock groute route gds check-floorplan check-route check-constraints check-supplies check-targets early model bench ci signoff images power-sources clean-flow
+.PHONY: all synth slice top place clock groute route gds check-guard check-floorplan check-route check-constraints check-supplies check-targets early model bench ci signoff images power-sources clean-flow
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -211,6 +211,22 @@ check-targets: build/nst_slice/route/done build/nst_top/route/done
 	done; \
 	exit $$status
 
+# the slice's checks start only after a reset from the pin: the burst table's credit check stays quiet
+# after the two low edges that a power-up state can give, and fires after a reset of the minimum length
+GUARD_FILES := rtl/macros/fakeregfile_128x64.sv rtl/nst_sram_128x64_2p.sv rtl/nst_slice_first_free.sv rtl/nst_burst_table.sv \
+  tb/nst_reset_guard_tb.sv
+check-guard: $(GUARD_FILES)
+	@mkdir -p build/check
+	@$(SIM_RUN) $(GUARD_FILES) --top nst_reset_guard_tb +low_edges=2 > build/check/guard_powerup.log 2>&1 \
+	  && grep -q "^GUARD low_edges 2 checks_on 0" build/check/guard_powerup.log \
+	  || { tail -20 build/check/guard_powerup.log; echo "FAIL check-guard: a check ran after a power-up reset of two edges"; exit 1; }
+	@if $(SIM_RUN) $(GUARD_FILES) --top nst_reset_guard_tb +low_edges=16 > build/check/guard_pin_reset.log 2>&1; then \
+	  echo "FAIL check-guard: an extra credit after a reset from the pin passed"; exit 1; fi
+	@grep -q "nst_burst_table.sv:[0-9]*:.*assertion failed" build/check/guard_pin_reset.log \
+	  && grep -q "^GUARD low_edges 16 checks_on 1" build/check/guard_pin_reset.log \
+	  || { tail -20 build/check/guard_pin_reset.log; echo "FAIL check-guard: the run after a reset from the pin ended without the credit check"; exit 1; }
+	@echo "PASS check-guard: quiet after a two-edge power-up reset, the credit check fired after a 16-cycle reset"
+
 early: build/nst_slice/place/done build/nst_top/place/done
 	$(SIGNOFF) run signoff/nst_slice.toml --early build/nst_slice/place/nst_slice.def
 	$(SIGNOFF) run signoff/nst_top.toml --early build/nst_top/place/nst_top.def
@@ -227,7 +243,7 @@ bench:
 # every part runs, so that the flow goes as far as it can when the bench fails,
 # and the top is synthesized in a make of its own, after the slice views exist.
 # The bench runs beside the flow, since it is mostly single-threaded simulation.
-CI_TARGETS := slice top early check-floorplan route check-route check-constraints check-supplies check-targets gds scan-shift reset-x flat-timing equiv
+CI_TARGETS := check-guard slice top early check-floorplan route check-route check-constraints check-supplies check-targets gds scan-shift reset-x flat-timing equiv
 
 ci:
 	@mkdir -p build/ci

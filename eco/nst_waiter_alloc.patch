@@ -1,6 +1,6 @@
 --- a/rtl/nst_waiter_alloc.sv
 +++ b/rtl/nst_waiter_alloc.sv
-@@ -107,10 +107,14 @@
+@@ -118,10 +118,14 @@
    end
  
    // waiter threshold of the intake stall

@@ -280,12 +280,23 @@ module nst_fill_drain (
   assign fill_pending_next = (queue_count_next != 5'd0) || head_valid_next || walk_valid_next || issue_read;
   assign busy = (queue_count != 5'd0) || head_valid || current_read || current_nodata || record_read || record_nodata || walk_valid || drain_valid || (credits != 3'd6);
 
-  // The checks start after the first reset, because the start state is arbitrary
-  // and the reset reaches this module a cycle after the pin.
-  bit reset_seen = 1'b0;
+  // The checks start after the first reset from the pin, because the start state
+  // is arbitrary. At power-up the reset here can read low for two edges by chance
+  // (the top's slice reset register and the slice's reset register start at random
+  // values) while the top's credit and request registers are not reset; a chance
+  // low further up, in the top's reset synchronizer, resets the top as well. A
+  // reset from the pin holds it low for many more edges (16 cycles at least, from
+  // the interface specification), so the checks wait for four low edges in a row.
+  bit [2:0] reset_edges = 3'd0;
+  bit       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (!rst_n && (reset_edges == 3'd3)) begin
       reset_seen <= 1'b1;
     end
   end

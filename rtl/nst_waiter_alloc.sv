@@ -30,12 +30,23 @@ module nst_waiter_alloc (
   logic [8:0] free_count [2];
   logic [8:0] free_count_next [2];
 
-  // The checks start after the first reset, because the start state is arbitrary
-  // and the reset reaches this module a cycle after the pin.
-  bit reset_seen = 1'b0;
+  // The checks start after the first reset from the pin, because the start state
+  // is arbitrary. At power-up the reset here can read low for two edges by chance
+  // (the top's slice reset register and the slice's reset register start at random
+  // values) while the top's credit and request registers are not reset; a chance
+  // low further up, in the top's reset synchronizer, resets the top as well. A
+  // reset from the pin holds it low for many more edges (16 cycles at least, from
+  // the interface specification), so the checks wait for four low edges in a row.
+  bit [2:0] reset_edges = 3'd0;
+  bit       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= 3'd0;
+    end else if (reset_edges != 3'd4) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+    if (!rst_n && (reset_edges == 3'd3)) begin
       reset_seen <= 1'b1;
     end
   end
