@@ -129,8 +129,11 @@ specification now carry. No target was eased.
      - The synchronized core reset forces every functional clock gate open,
        and the minimum reset length includes it.
      - Top bench ``test=reset_both`` and slice bench ``test=reset_idle`` (an
-       idle slice reset). Gate-level simulation from random start states
-       comes with the first whole sign-off run.
+       idle slice reset). The command's gate-level group runs the top's 12
+       tests from three random start states and from all ones on both
+       netlists: 24 of 24 passed on top run 42 once the slice's checks waited
+       for a reset from the pin (record: gate-level simulation of the routed
+       top).
    * - R-6
      - The block holds 2,048 waiters and the ports name 4,096 ray slots. A
        core that stops taking responses while its own request is blocked
