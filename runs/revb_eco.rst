@@ -111,11 +111,17 @@ The ECO leaves the top unchanged, so its final DEF equals revision A's, and
 the command refuses such a start. The row stands in the pending list as a
 fault of the command. The other groups of revision B were not run.
 
-Not run here
-------------
+Directed test
+-------------
 
-The directed test of the case that the rule is for
-(``fill_margin``) did not make a fill wait on allocation in revision A, so it
-shows no difference between the revisions beyond the lowest free count of
-bank 0 (0 in revision A, 2 in revision B); this stays a listed miss in the
-testbench notes.
+The directed test of the case that the rule is for (``fill_margin``) shows
+no fill that waits on allocation in either revision, because the walk of a
+fill has priority over a waiter bank in both: a new waiter goes to the bank
+that the drain does not read in that cycle. What revision B removes is the
+intake's wait on an empty bank 0 while the walk reads bank 1. The test now
+counts those cycles: 95, 94, 93 and 92 at 4 to 7 free slots in revision A
+(374 in all) and none in revision B, where bank 0 keeps at least 2 slots. The
+sign-off command's bench check passed on both revisions with it (16 of 16
+items each). A fill that waits in revision A, as the case was first described, is
+therefore not what the test shows; the testbench notes give the mechanism.
+Its coverage, mutant and gate-level checks were not run with this version.

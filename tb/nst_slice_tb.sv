@@ -1010,7 +1010,14 @@ module nst_slice_tb;
   // cycle after the one before it. A lost allocation shows as a record that
   // does not match its request, or a request that is never answered, which
   // the monitors and wait_quiet report.
-  task automatic fill_margin_case(int free, output int wait_cycles, output int bank0_floor);
+  //
+  // The drain has priority over a bank, so the walk is never held. Instead,
+  // requests wait at the stall while bank 0 is empty, because bank 0 is the
+  // only bank they may use. No request enters and nothing frees bank 0 from
+  // the last request taken in the walk until the STATUS read after it, so a
+  // floor of 0 there means that bank 0 was empty from two cycles after that
+  // request (input register, then allocation) to the walk's last record.
+  task automatic fill_margin_case(int free, output int wait_cycles, output int bank0_floor, output int empty_cycles);
     logic [39:0] group_h;
     logic [39:0] group_g;
     logic [39:0] group_p;
@@ -1028,6 +1035,7 @@ module nst_slice_tb;
     int credit_short;
     longint requests_before;
     longint requests_during;
+    longint taken_last;
     int late_first;
     int gaps;
     logic [31:0] status_walk;
@@ -1096,6 +1104,7 @@ module nst_slice_tb;
         end
         walked = stages[stage];
         requests_during = count_requests - requests_before;
+        taken_last = last_arrival_cycle;
       end
     join
     if (status_walk[27] !== 1'b1)
@@ -1110,9 +1119,12 @@ module nst_slice_tb;
     late_first = int'(walked.first_record - walked.filled) - record_latency;
     gaps = int'(walked.last_record - walked.first_record) - (walked.records - 1);
     wait_cycles = late_first + gaps;
-    $display("NOTE fill margin, bank 0 at %0d free: records %0d, first record after %0d cycles (idle %0d), %0d gap cycles, %0d requests taken during the walk, bank 0 floor %0d, %0d stall cycles with the fill pending",
+    empty_cycles = 0;
+    if (bank0_floor == 0 && request_queue.size() > 0)
+      empty_cycles = int'(walked.last_record - taken_last) - 1;
+    $display("NOTE fill margin, bank 0 at %0d free: records %0d, first record after %0d cycles (idle %0d), %0d gap cycles, %0d requests taken during the walk, bank 0 floor %0d, empty for %0d cycles of the walk, %0d stall cycles with the fill pending",
              free, walked.records, walked.first_record - walked.filled, record_latency, gaps, requests_during,
-             bank0_floor, stall_fill_after - stall_fill_before);
+             bank0_floor, empty_cycles, stall_fill_after - stall_fill_before);
     if (walked.records != list_g)
       error($sformatf("fill of list g sent %0d records, expected %0d", walked.records, list_g));
     if (credit_short != 0)
@@ -1129,6 +1141,12 @@ module nst_slice_tb;
                       bank0_floor, free - STALL_LAG));
     if (!revision_b && bank0_floor != 0)
       error($sformatf("bank 0 at %0d free slots fell to %0d under the fill, revision A expects 0", free, bank0_floor));
+    if (revision_b && empty_cycles != 0)
+      error($sformatf("bank 0 at %0d free slots: requests waited on an empty bank 0 for %0d cycles of the walk", free,
+                      empty_cycles));
+    if (!revision_b && empty_cycles == 0)
+      error($sformatf("bank 0 at %0d free slots: no request waited on an empty bank 0 during the walk, revision A expects some",
+                      free));
 
     credit_allow = -1;
     fill_enable = 1;
@@ -1140,6 +1158,8 @@ module nst_slice_tb;
     int wait_total;
     int floor;
     int floor_lowest;
+    int empty_cycles;
+    int empty_total;
     record_latency = -1;
     start_slice(1);
     clear_counters();
@@ -1148,14 +1168,17 @@ module nst_slice_tb;
     fill_delay_min = 4;
     fill_delay_max = 8;
     wait_total = 0;
+    empty_total = 0;
     floor_lowest = BANK_SLOTS;
     for (int free = STALL_FREE_MIN; free < STALL_FREE_MIN_FILL; free++) begin
-      fill_margin_case(free, wait_cycles, floor);
+      fill_margin_case(free, wait_cycles, floor, empty_cycles);
       wait_total += wait_cycles;
+      empty_total += empty_cycles;
       floor_lowest = floor < floor_lowest ? floor : floor_lowest;
     end
     $display("FIGURE slice_fill_wait_cycles %0d", wait_total);
     $display("FIGURE slice_fill_bank_floor %0d", floor_lowest);
+    $display("FIGURE slice_fill_empty_bank_cycles %0d", empty_total);
     check_counters("fill margin");
   endtask
 
