@@ -1,0 +1,61 @@
+Whole sign-off run of the slice and the top's groups
+====================================================
+
+The layouts are those of slice run 34 and top run 42, unchanged since the
+record *Sign-off of slice run 34 and top run 42*. The command ran on frozen
+copies of them in work trees of the project.
+
+Slice, whole run
+----------------
+
+The whole run of the slice (commit ``a44b4eb``, 2 cores, patience 2,
+``--record``) took 4 h 59 min and 26.9 GB at most, and ended::
+
+    SIGNOFF OPEN nst_slice (not signed off): 24 passed; open: clocks, sdc, constrained, exceptions
+    OPEN  clocks       0 of 1 items passed, 17878 s
+            error run: openroad had not finished after 120 minutes (patience = 3 triples every time-out)
+
+Every check passed but the four that wait for the constraint audit: lock,
+size, structure, design, lvs, equiv, placement, grid, rtl, crossings, power,
+coverage, ir, macros, drc (36 of 180 windows), gatesim (24 of 24), mutants,
+routing, bench, electrical, slack (36 of 36, +27.9 ps setup, +6.7 ps hold),
+corners, parasitics and goals. The audit of func at SS printed the warning
+that clk and ring_clk have no common period for each port and had not ended
+after its time-out of 120 minutes. The run wrote the slice's figures to
+``runs/signoff.csv``.
+
+The slice's checks were changed afterwards to start only after a reset from
+the pin (record *Gate-level simulation of the routed top*). Synthesis ignores
+them and the netlists are byte-identical, but the RTL files differ, so the
+top's levels check does not take this run::
+
+    OPEN  levels       0 of 1 items passed, 25 s
+            fail nst_slice: build/signoff/nst_slice/report.json says OPEN, but changed since: rtl/nst_sort_window.sv, ...
+
+The slice's bench passed on the new RTL (16 of 16 items, both revisions).
+
+Top, groups in runs of their own
+--------------------------------
+
+With the slice's run taking most of the memory, the top's groups ran in
+three partial runs on one core with ``--record`` (commits ``3c68872`` and
+``1aba6f3``), which wrote the top's figures to ``runs/signoff.csv``:
+
+==========================================  ===============================
+run                                         result
+==========================================  ===============================
+lock, bench, gatesim, size, goals           passed, gatesim 24 of 24; goals
+                                            open on die area alone
+placement, goals                            placement passed; die area
+                                            126,109 um2 against 107,000
+design, structure, crossings, rtl, equiv,   13 of 13 passed in 67 min,
+macros, grid, power, ir, parasitics,        setup +1.6 ps, hold +10.9 ps,
+electrical, slack, corners                  48 of 48 slack items
+==========================================  ===============================
+
+The top's drc (3 of 3 on 256 of 1,280 windows) and routing (6 of 6) passed
+on the same layout in the earlier record. Its mutant group was not run here,
+because its two proofs take up to 29 GB each and the slice's run held 27 GB;
+it runs in the test command. The audit groups were left out, since the
+slice's audit alone outlasted its time-out. The top therefore has no whole
+run, and every group but mutants, levels and the audit has passed on run 42.
