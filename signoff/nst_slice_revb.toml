@@ -1,6 +1,6 @@
 include = "signoff/nst_slice.limits.toml"
 design = "designs/nst_slice_revb.json"
-patience = 2
+patience = 5
 
 [files]
 synth = "build/revb/nst_slice/synth/synth.v"
