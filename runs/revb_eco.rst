@@ -109,7 +109,11 @@ Its frozen check could not run::
 
 The ECO leaves the top unchanged, so its final DEF equals revision A's, and
 the command refuses such a start. The row stands in the pending list as a
-fault of the command. The other groups of revision B were not run.
+fault of the command. Revision B's other groups were run later at commit
+``31ff48a`` (record *Constraint audit of both levels*): the slice's bench,
+coverage, gate-level, mutant, rtl, crossings, placement, routing, power and
+IR drop groups, the top's bench, and the constraint audit of the top, which
+passed.
 
 Directed test
 -------------
@@ -124,4 +128,6 @@ counts those cycles: 95, 94, 93 and 92 at 4 to 7 free slots in revision A
 sign-off command's bench check passed on both revisions with it (16 of 16
 items each). A fill that waits in revision A, as the case was first described, is
 therefore not what the test shows; the testbench notes give the mechanism.
-Its coverage, mutant and gate-level checks were not run with this version.
+With this version the command's coverage, mutant and gate-level checks
+passed on both revisions of the slice (record *Constraint audit of both
+levels*).

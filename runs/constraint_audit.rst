@@ -1,0 +1,139 @@
+Constraint audit of both levels
+===============================
+
+The sign-off command's clocks, sdc, constrained and exceptions checks wait
+for its constraint audit. The audit times every port again in each mode at
+the slow corner, first with the SDC's exceptions held back and then with
+them, and lists what each exception changes. In the slice's whole run
+(record *Whole sign-off run of the slice and the top's groups*) the audit of
+func had not ended after its time-out of 120 minutes, and the top's audit
+had never been run to its end. Both were run again at commit ``31ff48a`` on
+the unchanged layouts (slice run 34, top run 42), in runs of these four
+groups alone.
+
+Top
+---
+
+The top's run (one core, patience 2) passed all four groups in 1 h 35 min
+and 5.2 GB::
+
+    PASS  exceptions   3 of 3 items passed, 5699 s
+    PASS  clocks       16 of 16 items passed, 5699 s
+    PASS  constrained  19 of 19 items passed, 5699 s
+            note: timed by set_max_delay alone, with no port budget: ring_rst_n
+    PASS  sdc          21 of 21 items passed, 5701 s
+    figures: timed_endpoints=81573 exceptions=18 excepted_endpoints=346 max_delays_ns=5.952
+
+The audit of each mode took about 31 minutes for the top's 3,188 ports,
+after the six timing runs of the modes and corners. Port skew at the port
+registers is 29.1 ps against the command's bound of 47.6 ps in func at the
+slow corner (3,289 port registers), and clock skew is 69.0 ps. Every one of
+the 18 exceptions has a reason and matches paths, and no endpoint is
+unconstrained in either mode. The note on ``ring_rst_n`` is expected: the
+ring reset is asynchronous and has a maximum delay to its synchronizer and
+no input delay.
+
+The earlier estimate, which had the top's audit at about a minute a port,
+came from the slice. The pending rows of these four groups now name the
+slice alone.
+
+Revision B's top
+----------------
+
+Revision B's top (the top of run 42 with revision B's slice views) passed
+the same four groups in a run of its own (one core, patience 2, 1 h 37 min)
+with the same figures and notes as revision A's top.
+
+Slice
+-----
+
+The slice's run gave the command patience 5, so that each of its tools may
+run for 300 minutes, on two cores. The six timing runs of the modes and
+corners took 38 minutes, and the command then ran the audits of the two
+modes one after the other:
+
+========================  ===================  ===================
+audit                     started              ended
+========================  ===================  ===================
+func, slow corner         15:17                18:45 (3 h 28 min)
+shift, slow corner        18:45                not ended when this
+                                               record was written
+========================  ===================  ===================
+
+The audit of func spent 18 minutes before its first census, about 85
+minutes on the census with the exceptions held back, about 40 minutes on
+the search between the registers of ``clk`` with the exceptions applied
+(where the whole run's audit stood at its time-out of 120 minutes), and the
+rest on the second census. The shift audit is expected to take as long, so
+the four groups take about 7 hours of the slice's run, which is longer than
+a working session on this machine. The command gives no verdict on these
+groups before both audits end, so they stay in the pending list with the
+measured times, and ``make check-constraints``, ``make flat-timing`` and the
+command's early run stand in.
+
+Where the slice's time goes
+---------------------------
+
+A timing session of the project's own on the routed slice (slow corner,
+extracted parasitics, functional SDC, one thread) timed the timer's search
+for every path from one port, setup and hold together, as the audit asks for
+each port:
+
+=======================================  ==========
+search                                   time
+=======================================  ==========
+first full update of the slice           616 s
+from ``req_group[5]``                    14 s
+from ``slice_id[0]``, ``fill_slot[2]``,  9 to 10 s
+``burst_credit``, ``drain_credit``,
+``ring_in_data[3]``
+from ``test_mode``                       433 s
+from ``rst_n``                           399 s
+from ``req_group[5]`` after ``rst_n``    387 s
+from ``burst_credit`` after that         10 s
+=======================================  ==========
+
+Each search is some ten seconds in the slice against a fraction of a second
+at the top, and a search from a port whose fan-out covers the slice (the
+reset and the test mode) costs as much as a full update, once for itself and
+once for the search after it. The top reaches its slices through their
+timing models, so its searches stay small.
+
+Other groups run beside the audit
+---------------------------------
+
+With the audit on one core, the command's other groups ran at commit
+``31ff48a`` on the current RTL and testbench (the slice's checks starting
+after a reset from the pin, and the fill-margin test that counts cycles on
+an empty bank):
+
+=========================  ===============================================
+configuration              groups and result
+=========================  ===============================================
+slice, revision A          bench 16 of 16, coverage (99.6 % of lines,
+                           98.8 % of branches), gatesim 24 of 24, mutants
+                           (28 of 30 and 16 of 20); 15 min on 4 cores
+top, revision A            mutants (27 of 30 and 16 of 20, 90.0 % and
+                           80.0 %) in 1 h 04 min on one core and 30.4 GB;
+                           antenna, rebuilt and faults not applicable
+slice, revision B          bench 16 of 16, coverage (99.6 %, 98.8 %),
+                           gatesim 24 of 24, mutants (27 of 30 and 16 of
+                           20), rtl, crossings; placement, size, routing,
+                           power, IR drop
+top, revision B            bench 16 of 16 (3.992 requests and 0.951 fill
+                           lines per cycle, as revision A), size,
+                           placement; die area open as in revision A
+=========================  ===============================================
+
+The first run of revision B's slice, with all these groups on three cores,
+was ended by the kernel for want of memory when its main process reached
+23.6 GB beside the two audits; the groups were then run in two smaller runs.
+In the same top run the goals and record checks ended in errors because the
+groups chosen measure none of their figures; they are not results.
+
+The slice's survivors are those listed in the record *Sign-off of runs 34
+and 38 on a clean machine*, with one more in revision B's draw: the waiter
+store's write stuck at 1 (``u_store.write``), which writes the slot that the
+write pointer names in every cycle. That this slot is always free when no
+write is due was not shown, and no new test was written for it, so it stays
+listed as a weakness of the bench.
