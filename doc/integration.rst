@@ -522,17 +522,19 @@ Status
 
 The block is not signed off. The slice's whole run of the sign-off command
 on run 34 ended SIGNOFF OPEN, with every check passed but the four that wait
-for its constraint audit (clocks, sdc, constrained and exceptions), which had
-not ended after its time-out of 120 minutes; the project's constraint check
-and flat timing stand in for them. On top run 42 every group but mutants,
-levels and the audit passed in a whole run that stopped at drc and in partial
-runs, among them slack in both modes at every corner (+1.6 ps of setup and
-+10.9 ps of hold), IR drop (1.01 % against the top's share of 2.0 %),
-crossings, equivalence, LVS, gate-level simulation of the routed netlist
-(24 of 24), and drc on its draw of 256 of the die's 1,280 windows. Both
-levels are proved equal to their RTL (``make equiv``). Revision B passed the
-command's frozen, equivalence, electrical and slack checks in the slice, and
-equivalence, electrical and slack at the top, whose frozen check the command
-refuses because the ECO leaves the top unchanged. The runs are recorded in
-the sign-off records and in the ECO record.
+for its constraint audit (clocks, sdc, constrained and exceptions). That
+audit takes about 7 hours in the slice (3 h 28 min for func alone), longer
+than a working session, so the project's constraint check and flat timing
+stand in for it there. On top run 42 every group but levels passed in a whole
+run that stopped at drc and in partial runs, among them the constraint
+audit, slack in both modes at every corner (+1.6 ps of setup and +10.9 ps of
+hold), IR drop (1.01 % against the top's share of 2.0 %), crossings,
+equivalence, LVS, mutants, gate-level simulation of the routed netlist (24
+of 24), and drc on its draw of 256 of the die's 1,280 windows. Both levels
+are proved equal to their RTL (``make equiv``). Revision B passed the
+command's frozen, equivalence, bench, coverage, gate-level, mutant, layout,
+IR drop and slack checks in the slice, and equivalence, electrical, slack,
+the bench and the constraint audit at the top, whose frozen check the
+command refuses because the ECO leaves the top unchanged. The runs are
+recorded in the sign-off records and in the ECO record.
 Every open item stands in the pending list with its best figure.

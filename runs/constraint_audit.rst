@@ -119,7 +119,11 @@ top, revision A            mutants (27 of 30 and 16 of 20, 90.0 % and
 slice, revision B          bench 16 of 16, coverage (99.6 %, 98.8 %),
                            gatesim 24 of 24, mutants (27 of 30 and 16 of
                            20), rtl, crossings; placement, size, routing,
-                           power, IR drop
+                           power, IR drop, macros, electrical, parasitics,
+                           corners, slack (36 of 36, +27.9 ps and +6.7 ps),
+                           drc (36 of 180 windows), die area 17,479 um2;
+                           before its first run was ended, also lock,
+                           grid, structure, design, frozen, lvs and equiv
 top, revision B            bench 16 of 16 (3.992 requests and 0.951 fill
                            lines per cycle, as revision A), size,
                            placement; die area open as in revision A
@@ -127,7 +131,10 @@ top, revision B            bench 16 of 16 (3.992 requests and 0.951 fill
 
 The first run of revision B's slice, with all these groups on three cores,
 was ended by the kernel for want of memory when its main process reached
-23.6 GB beside the two audits; the groups were then run in two smaller runs.
+23.6 GB beside the two audits, after nine groups had passed; the other groups
+were then run in two smaller runs. The goals check of the second ended in an
+error on the count of cells added and moved, which only the frozen check
+measures (7 in the ECO record).
 In the same top run the goals and record checks ended in errors because the
 groups chosen measure none of their figures; they are not results.
 
