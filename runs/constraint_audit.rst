@@ -126,7 +126,10 @@ slice, revision B          bench 16 of 16, coverage (99.6 %, 98.8 %),
                            grid, structure, design, frozen, lvs and equiv
 top, revision B            bench 16 of 16 (3.992 requests and 0.951 fill
                            lines per cycle, as revision A), size,
-                           placement; die area open as in revision A
+                           placement; die area open as in revision A;
+                           coverage (99.8 %, 99.0 %), structure,
+                           crossings, grid, lvs, macros, power, IR drop
+                           (1.71 % VDD, 1.39 % VSS), parasitics, corners
 =========================  ===============================================
 
 The first run of revision B's slice, with all these groups on three cores,
@@ -135,7 +138,12 @@ was ended by the kernel for want of memory when its main process reached
 were then run in two smaller runs. The goals check of the second ended in an
 error on the count of cells added and moved, which only the frozen check
 measures (7 in the ECO record).
-In the same top run the goals and record checks ended in errors because the
+Revision B's top read an IR drop of 1.71 % on VDD against the top's share
+of 2.0 %, where revision A's top read 1.01 %. That run counted 207.5 mW,
+191.5 mW of it in macros (the four slices and the SRAMs), against 42.9 mW in
+revision A's record row. Where the slices' power came from in each run was
+not traced before this record was written, so the higher figure stands for
+revision B until it is. In the top run of mutants the goals and record checks ended in errors because the
 groups chosen measure none of their figures; they are not results.
 
 The slice's survivors are those listed in the record *Sign-off of runs 34
