@@ -56,15 +56,16 @@ modes one after the other:
 audit                     started              ended
 ========================  ===================  ===================
 func, slow corner         15:17                18:45 (3 h 28 min)
-shift, slow corner        18:45                not ended when this
-                                               record was written
+shift, slow corner        18:45                stopped after 1 h 08 min,
+                                               unfinished
 ========================  ===================  ===================
 
 The audit of func spent 18 minutes before its first census, about 85
 minutes on the census with the exceptions held back, about 40 minutes on
 the search between the registers of ``clk`` with the exceptions applied
 (where the whole run's audit stood at its time-out of 120 minutes), and the
-rest on the second census. The shift audit is expected to take as long, so
+rest on the second census. The run was stopped during the shift audit, which is expected to take as
+long as that of func, so
 the four groups take about 7 hours of the slice's run, which is longer than
 a working session on this machine. The command gives no verdict on these
 groups before both audits end, so they stay in the pending list with the
