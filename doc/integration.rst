@@ -140,10 +140,11 @@ each 64x256 macro, because the macros have no power model, so every IR
 figure is an estimate.
 
 The sign-off command runs an IR check of its own, and draws 41.15 mW for each
-slice, the figure of its own power check on slice run 34. On top run 38 that
-check read 1.71% on ``VDD`` against the top's earlier share of 1.5%. It is
-being run again on the top against 2.0% in a whole sign-off run, and its
-result is given under `Status`_.
+slice, the figure of its own power check on slice run 34, at one node in the
+slice's middle. On top run 42 it reads 1.71% on ``VDD`` and 1.39% on ``VSS``
+at those nodes, against the top's share of 2.0%, and 1.01% at the worst node
+outside the slices. With the slice's 0.41% the command's figures add up to
+2.12%, within 2.5%. Revision B's top reads the same.
 
 The standard cells of the whole block draw 116.36 mW in the top's workload
 run at the typical corner and 10.45 mW when the block is idle. Idle power is
@@ -528,7 +529,7 @@ than a working session, so the project's constraint check and flat timing
 stand in for it there. On top run 42 every group but levels passed in a whole
 run that stopped at drc and in partial runs, among them the constraint
 audit, slack in both modes at every corner (+1.6 ps of setup and +10.9 ps of
-hold), IR drop (1.01 % against the top's share of 2.0 %), crossings,
+hold), IR drop (1.71 % against the top's share of 2.0 %), crossings,
 equivalence, LVS, mutants, gate-level simulation of the routed netlist (24
 of 24), and drc on its draw of 256 of the die's 1,280 windows. Both levels
 are proved equal to their RTL (``make equiv``). Revision B passed the

@@ -139,12 +139,36 @@ was ended by the kernel for want of memory when its main process reached
 were then run in two smaller runs. The goals check of the second ended in an
 error on the count of cells added and moved, which only the frozen check
 measures (7 in the ECO record).
+
 Revision B's top read an IR drop of 1.71 % on VDD against the top's share
-of 2.0 %, where revision A's top read 1.01 %. That run counted 207.5 mW,
-191.5 mW of it in macros (the four slices and the SRAMs), against 42.9 mW in
-revision A's record row. Where the slices' power came from in each run was
-not traced before this record was written, so the higher figure stands for
-revision B until it is. In the top run of mutants the goals and record checks ended in errors because the
+of 2.0 %, where revision A's top had read 1.01 % in run 42's record row. The
+notes of the two power checks give the cause. The run of revision A's power
+and IR checks ended at 11:32, 40 minutes before the slice's whole run wrote
+its report into the same build folder, so it counted each slice with the
+power that the slice's Liberty view states and no more (42.9 mW for the whole
+top). Revision B's run counted each slice with the 41.15 mW of the slice's own
+run (207.5 mW in all). The command draws each slice's power at one node in
+the slice's middle, as the record *Sign-off of runs 34 and 38 on a clean
+machine* found, so the four slices' nodes are the worst of the top.
+
+Revision A's power and IR checks were run again at commit ``31ff48a`` on
+run 42, now with the slice's report in place, and read the same as
+revision B::
+
+    PASS  power        4 of 4 items passed, 1084 s
+            note: each nst_slice counts with the 41.15 mW of its own run
+    PASS  ir           2 of 2 items passed, 1560 s
+    drop/VDD 1.7086 % (at most 2), 12 mV at u_slice2 (123.06, 320.197)
+    drop/VSS 1.3899 % (at most 2), 9.73 mV at u_slice3 (254.724, 319.813)
+
+The worst node that is not a slice's middle is at the prefetch buffer, at
+7.05 mV (1.01 %), the figure of run 42's row. With the slice's 0.41 % from
+its own run, the command's figures add up to 2.12 % on VDD, within the
+specification's 2.5 %. ``make ir-drop`` spreads each slice's current over
+the top's vias to its M6 pins and reads 1.04 % at the top and 1.40 % for
+both levels together.
+
+In the top run of mutants the goals and record checks ended in errors because the
 groups chosen measure none of their figures; they are not results.
 
 The slice's survivors are those listed in the record *Sign-off of runs 34

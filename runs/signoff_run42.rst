@@ -75,7 +75,11 @@ not traced in this record.
 The IR check now passes against the top's share of 2.0 %, with 7.05 mV
 (1.01 %) on ``VDD`` and 7.10 mV (1.01 %) on ``VSS`` at the 589 and 608 feed
 points. On run 38 the same check had read 1.71 % against the old share of
-1.5 %. Its pending row was taken off.
+1.5 %. Its pending row was taken off. This run counted each slice with its
+Liberty view's power alone, because the slice's whole run had not yet written
+its report into the build folder. Run again with that report in place, the
+check read 1.71 % on ``VDD`` at the slices' middle nodes (record *Constraint
+audit of both levels*).
 
 The drc check ran its windows one at a time, because the constraint audit
 held the run's other core, and after 70 minutes 36 of its 256 windows had
