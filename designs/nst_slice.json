@@ -56,7 +56,7 @@
     "plusargs": [
       "+test=workload +slice=0",
       "+test=window_stall +slice=1",
-      "+test=waiter_stall,fill_margin +slice=2",
+      "+test=waiter_stall,fill_margin,waiter_floor +slice=2",
       "+test=long_drain +slice=3",
       "+test=merge +slice=0",
       "+test=sort +slice=1",

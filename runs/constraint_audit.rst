@@ -174,6 +174,13 @@ groups chosen measure none of their figures; they are not results.
 The slice's survivors are those listed in the record *Sign-off of runs 34
 and 38 on a clean machine*, with one more in revision B's draw: the waiter
 store's write stuck at 1 (``u_store.write``), which writes the slot that the
-write pointer names in every cycle. That this slot is always free when no
-write is due was not shown, and no new test was written for it, so it stays
-listed as a weakness of the bench.
+write pointer names in every cycle. That slot is the head of a bank's free
+list, and it holds a live record only when the bank has no free slot. A
+later study on copies of the RTL with this one connection tied high found
+that revision A's ``fill_margin`` and ``long_drain`` runs fail with it,
+because revision A's walk can empty bank 0, while every run of revision B
+passes. The ``waiter_floor`` test was then added: it drives bank 0 to the
+lowest count that revision B's stall allows, 1 free slot, and fails unless it
+reaches exactly that. The argument that no bank can fall lower in revision B,
+so that the mutant changes no record there, is given in ``tb/README.rst``.
+The mutant stays listed as a survivor that no test can catch in revision B.

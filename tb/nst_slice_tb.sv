@@ -1182,6 +1182,99 @@ module nst_slice_tb;
     check_counters("fill margin");
   endtask
 
+  // Both banks hold 8 free slots when a stream of requests starts, so the
+  // requests alternate between them. The tag of a list held in bank 1 arrives
+  // with the take after the one that leaves 4 free slots in each bank, and the
+  // first two reads of its walk force the last two requests in flight into
+  // bank 0, which falls to 1 free slot.
+  task automatic test_waiter_floor();
+    logic [39:0] group_g;
+    logic [39:0] group_h;
+    logic [39:0] group_p;
+    logic [31:0] status;
+    fill_job_t held;
+    stage_t walked;
+    int free;
+    int list_g;
+    int slot;
+    int burst_g;
+    int stage;
+    int takes_to_limit;
+    int bank0_floor;
+    longint requests_before;
+    start_slice(1);
+    clear_counters();
+    credit_allow = 0;
+    spend_credits();
+    wait_lines_out(-1);
+
+    // p takes the even places in bank 0, h and then g the odd places in bank 1
+    free = 8;
+    list_g = 4;
+    group_g = make_group({6'h01, rng.next()});
+    group_h = make_group({6'h02, rng.next()});
+    group_p = make_group({6'h03, rng.next()});
+    for (int index = 0; index < BANK_SLOTS - free; index++) begin
+      push_request(group_p, 2'd0);
+      push_request(index < BANK_SLOTS - free - list_g ? group_h : group_g, 2'd0);
+    end
+    wait_arrivals_stop(10);
+
+    // list g pops with its fill held
+    fill_enable = 0;
+    credit_allow = 1;
+    wait_group_popped(group_g, slot, burst_g);
+    foreach (fill_jobs[index])
+      if (fill_jobs[index].slot == slot) begin
+        held = fill_jobs[index];
+        fill_jobs.delete(index);
+        break;
+      end
+    expect_register(SLICE_STATUS, slice_status_value(2, free, free, 0, 0, 0), "banks even");
+
+    // The tag is queued at a falling edge, so that the driver sends it with the
+    // next take whatever the order of the processes at the rising edge.
+    takes_to_limit = 2 * (free - STALL_FREE_MIN);
+    requests_before = count_requests;
+    repeat (24)
+      push_request(group_p, 2'd0);
+    while (count_requests < requests_before + takes_to_limit)
+      @(negedge clk);
+    fill_front.push_back(held);
+
+    // walk of list g
+    stage = -1;
+    while (stage < 0 || stages[stage].busy) begin
+      @(posedge clk);
+      if (stage < 0)
+        foreach (stages[index])
+          if (stages[index].busy && stages[index].burst == burst_g)
+            stage = index;
+    end
+    walked = stages[stage];
+    repeat (20) @(posedge clk);
+
+    // nothing frees bank 0 while list p waits in the window
+    read_register(SLICE_STATUS, status);
+    bank0_floor = int'(status[16:8]);
+    $display("NOTE waiter floor: %0d requests taken from %0d free slots in each bank, bank 0 floor %0d, bank 1 at %0d after the walk",
+             count_requests - requests_before, free, bank0_floor, status[25:17]);
+    $display("FIGURE slice_waiter_floor %0d", bank0_floor);
+    if (walked.records != list_g)
+      error($sformatf("fill of list g sent %0d records, expected %0d", walked.records, list_g));
+    expect_count("requests taken in the stream", count_requests - requests_before, takes_to_limit + 1 + STALL_LAG);
+    if (bank0_floor != 1)
+      error($sformatf("bank 0 fell to %0d free slots under the walk, expected 1", bank0_floor));
+    if (int'(status[16:8]) + int'(status[25:17]) != 2 * BANK_SLOTS - waiters.num())
+      error($sformatf("STATUS shows %0d free waiter slots with %0d waiting", int'(status[16:8]) + int'(status[25:17]),
+                      waiters.num()));
+
+    credit_allow = -1;
+    fill_enable = 1;
+    wait_quiet();
+    check_counters("waiter floor");
+  endtask
+
   task automatic test_merge();
     logic [39:0] group;
     longint bursts_before;
@@ -1901,6 +1994,7 @@ module nst_slice_tb;
         "window_stall": test_window_stall();
         "waiter_stall": test_waiter_stall();
         "fill_margin": test_fill_margin();
+        "waiter_floor": test_waiter_floor();
         "long_drain": test_long_drain();
         "merge": test_merge();
         "sort": test_sort();
