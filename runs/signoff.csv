@@ -32,6 +32,6 @@ nst_top,core_area_um2,124570
 nst_top,die_area_um2,126109
 nst_top,hold_slack_ns,0.010935
 nst_top,period_ns,0.952
-nst_top,power_mw,42.8821
+nst_top,power_mw,207.487
 nst_top,setup_slack_ns,0.001553
 nst_top,synth_cells,65333
