@@ -523,10 +523,10 @@ Status
 
 The block is not signed off. The slice's whole run of the sign-off command
 on run 34 ended SIGNOFF OPEN, with every check passed but the four that wait
-for its constraint audit (clocks, sdc, constrained and exceptions). That
-audit takes about 7 hours in the slice (3 h 28 min for func alone), longer
-than a working session, so the project's constraint check and flat timing
-stand in for it there. On top run 42 every group but levels passed in a whole
+for its constraint audit (clocks, sdc, constrained and exceptions), which
+timed out. In a run of their own on four cores, with the two modes side by
+side, those four passed in 4 h 27 min, so every check of the slice has
+passed, though no single whole run has yet. On top run 42 every group but levels passed in a whole
 run that stopped at drc and in partial runs, among them the constraint
 audit, slack in both modes at every corner (+1.6 ps of setup and +10.9 ps of
 hold), IR drop (1.71 % against the top's share of 2.0 %), crossings,
@@ -535,7 +535,7 @@ of 24), and drc on its draw of 256 of the die's 1,280 windows. Both levels
 are proved equal to their RTL (``make equiv``). Revision B passed the
 command's frozen, equivalence, bench, coverage, gate-level, mutant, layout,
 IR drop and slack checks in the slice, and equivalence, electrical, slack,
-the bench and the constraint audit at the top, whose frozen check the
+the bench, the constraint audit, routing, gate-level runs and drc at the top, whose frozen check the
 command refuses because the ECO leaves the top unchanged. The runs are
 recorded in the sign-off records and in the ECO record.
 Every open item stands in the pending list with its best figure.

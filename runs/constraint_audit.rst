@@ -34,8 +34,7 @@ ring reset is asynchronous and has a maximum delay to its synchronizer and
 no input delay.
 
 The earlier estimate, which had the top's audit at about a minute a port,
-came from the slice. The pending rows of these four groups now name the
-slice alone.
+came from the slice.
 
 Revision B's top
 ----------------
@@ -47,30 +46,43 @@ with the same figures and notes as revision A's top.
 Slice
 -----
 
-The slice's run gave the command patience 5, so that each of its tools may
-run for 300 minutes, on two cores. The six timing runs of the modes and
+The slice's first run gave the command patience 5, so that each of its tools
+may run for 300 minutes, on two cores. The six timing runs of the modes and
 corners took 38 minutes, and the command then ran the audits of the two
-modes one after the other:
-
-========================  ===================  ===================
-audit                     started              ended
-========================  ===================  ===================
-func, slow corner         15:17                18:45 (3 h 28 min)
-shift, slow corner        18:45                stopped after 1 h 08 min,
-                                               unfinished
-========================  ===================  ===================
-
-The audit of func spent 18 minutes before its first census, about 85
-minutes on the census with the exceptions held back, about 40 minutes on
+modes one after the other. The audit of func took 3 h 28 min, and the run
+was stopped 1 h 08 min into the audit of shift, at the end of a working
+session. The audit of func spent 18 minutes before its first census, about
+85 minutes on the census with the exceptions held back, about 40 minutes on
 the search between the registers of ``clk`` with the exceptions applied
 (where the whole run's audit stood at its time-out of 120 minutes), and the
-rest on the second census. The run was stopped during the shift audit, which is expected to take as
-long as that of func, so
-the four groups take about 7 hours of the slice's run, which is longer than
-a working session on this machine. The command gives no verdict on these
-groups before both audits end, so they stay in the pending list with the
-measured times, and ``make check-constraints``, ``make flat-timing`` and the
-command's early run stand in.
+rest on the second census.
+
+On four cores the command runs the two audits side by side. The second run,
+at the same commit and patience on the same layout, passed all four groups
+in 4 h 27 min and 8.2 GB::
+
+    PASS  clocks       16 of 16 items passed, 16039 s
+    PASS  constrained  19 of 19 items passed, 16040 s
+    PASS  exceptions   3 of 3 items passed, 16040 s
+    PASS  sdc          21 of 21 items passed, 16040 s
+    figures: timed_endpoints=42372 exceptions=12 excepted_endpoints=1466 max_delays_ns=5.952
+
+========================  ===================  ===================
+step                      started              ended
+========================  ===================  ===================
+timing runs (4 at once)   21:07                21:33
+audit of func             21:33                01:04 (3 h 31 min)
+audit of shift            21:33                01:34 (4 h 01 min)
+========================  ===================  ===================
+
+Port skew at the slice's 458 port registers of ``clk`` is 10.3 ps in func
+at the slow corner, against the command's bound of 47.6 ps, and 2.7 ps at
+the 68 of ``ring_clk`` against 250 ps. Every one of the 12 exceptions has a
+reason and matches paths, no endpoint is unconstrained in either mode, and
+no port is timed for setup with its hold cut. The four pending rows of
+these groups were taken off. The slice still has no whole run that passes,
+since the whole run at ``a44b4eb`` timed out in this audit, so the top's
+levels check stays open until one is made.
 
 Where the slice's time goes
 ---------------------------
@@ -184,3 +196,28 @@ lowest count that revision B's stall allows, 1 free slot, and fails unless it
 reaches exactly that. The argument that no bank can fall lower in revision B,
 so that the mutant changes no record there, is given in ``tb/README.rst``.
 The mutant stays listed as a survivor that no test can catch in revision B.
+
+Groups run beside the second audit
+----------------------------------
+
+These groups ran at commits ``c3817ed`` (the slice bench with
+``waiter_floor``) and ``31ff48a`` (the top), on the same layouts:
+
+=========================  ===============================================
+configuration              groups and result
+=========================  ===============================================
+slice, revision A          bench 16 of 16 (``waiter_floor`` gives 1),
+                           coverage (99.6 %, 98.8 %), gatesim 24 of 24,
+                           mutants (28 of 30 and 16 of 20); 19 min on 3
+                           cores
+slice, revision B          bench 16 of 16 (``waiter_floor`` gives 1,
+                           ``fill_margin`` floor 2 with no cycle on an
+                           empty bank), coverage (99.6 %, 98.8 %), gatesim
+                           24 of 24, mutants (27 of 30 and 16 of 20, the
+                           waiter store's write among the survivors); 20 min
+top, revision A            power and IR drop with the slice's own run in
+                           place (above)
+top, revision B            routing, gatesim 24 of 24 and drc (256 of 1,280
+                           windows, 156,097 markers in the 15 rules that
+                           stock blocks break too) in 1 h 54 min on 3 cores
+=========================  ===============================================
