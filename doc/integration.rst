@@ -535,7 +535,8 @@ of 24), and drc on its draw of 256 of the die's 1,280 windows. Both levels
 are proved equal to their RTL (``make equiv``). Revision B passed the
 command's frozen, equivalence, bench, coverage, gate-level, mutant, layout,
 IR drop and slack checks in the slice, and equivalence, electrical, slack,
-the bench, the constraint audit, routing, gate-level runs and drc at the top, whose frozen check the
-command refuses because the ECO leaves the top unchanged. The runs are
+the bench, the constraint audit, routing, gate-level runs, drc and mutants
+at the top, whose frozen check the command refuses because the ECO leaves
+the top unchanged. The runs are
 recorded in the sign-off records and in the ECO record.
 Every open item stands in the pending list with its best figure.

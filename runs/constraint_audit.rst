@@ -219,5 +219,12 @@ top, revision A            power and IR drop with the slice's own run in
                            place (above)
 top, revision B            routing, gatesim 24 of 24 and drc (256 of 1,280
                            windows, 156,097 markers in the 15 rules that
-                           stock blocks break too) in 1 h 54 min on 3 cores
+                           stock blocks break too) in 1 h 54 min on 3 cores;
+                           mutants (27 of 30 and 16 of 20, 90 % and 80 %) in
+                           59 min on one core and 30.4 GB
 =========================  ===============================================
+
+The survivors of revision B's top draw are of the kinds listed for
+revision A in the record *First full pass*: bit 63 of the burst table's read,
+a waiter bank's write enable stuck at 1 in the SRAM model, the test enable of
+a response clock gate, and lost resets of window groups and heads.
