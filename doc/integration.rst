@@ -228,11 +228,13 @@ clock stopped is reset as well.
 
 No port accepts a transfer while the logic behind it is in reset. The core
 ports hold ``trv<p>_req_ready``, ``trv<p>_rsp_valid``, ``l1_req_valid`` and
-``l1_fill_ready`` at 0 from the first ``clk`` edge after ``rst_n`` falls until
-the core side leaves reset, and ``trv<p>_req_ready`` rises at most 8 cycles of
-``clk`` after ``rst_n`` rises. The ring ports ignore ``ring_in`` and hold
-``ring_out_valid`` at 0 while ``ring_rst_n`` is low and for 4 cycles of
-``ring_clk`` after it rises.
+``l1_fill_ready`` at 0 from the first ``clk`` edge at power-up with ``rst_n``
+low, and from the second ``clk`` edge after a later fall of ``rst_n``, until
+the core side leaves reset. ``trv<p>_req_ready`` rises at most 8 cycles of
+``clk`` after ``rst_n`` rises. The ring ports ignore ``ring_in`` while
+``ring_rst_n`` is low and at the first six ``ring_clk`` edges after it rises,
+and hold ``ring_out_valid`` at 0 from the second ``ring_clk`` edge after
+``ring_rst_n`` falls until six edges after it rises.
 
 In test mode (``test_mode`` = 1) both resets reach the registers straight
 from the pins. The tester must hold both resets released while the chains

@@ -171,13 +171,20 @@ reset           minimum length                   what it does alone
                                                  configuration and counters keep their values.
 ==============  ===============================  ===============================================
 
-From the first rising edge of ``clk`` after ``rst_n`` falls, and until the core
-side leaves reset, ``trv<p>_req_ready`` and ``l1_fill_ready`` are 0 and
-``trv<p>_rsp_valid`` and ``l1_req_valid`` are 0. ``trv<p>_req_ready`` rises within 8 cycles of ``clk`` after ``rst_n`` rises.
+At power-up, with ``rst_n`` low, ``trv<p>_req_ready``, ``l1_fill_ready``,
+``trv<p>_rsp_valid`` and ``l1_req_valid`` are 0 from the first rising edge of
+``clk``. When ``rst_n`` falls later, they are 0 from the second rising edge of
+``clk`` after the fall until the core side leaves reset, because a fall
+shortly before an edge can miss that edge. The path from ``rst_n`` through the
+reset synchronizer's clear to the port registers takes less than one period of
+``clk``. ``trv<p>_req_ready`` rises within 8 cycles of ``clk`` after ``rst_n``
+rises.
 Every slice leaves reset in the same cycle as the top. The synchronized core
 reset opens every functional clock gate, so a slice whose clock was stopped is
-reset too. While ``ring_rst_n`` is low, and for 4 cycles of ``ring_clk`` after it
-rises, ``ring_in`` bytes are ignored and ``ring_out_valid`` is 0.
+reset too. While ``ring_rst_n`` is low, and at the first six rising edges of
+``ring_clk`` after it rises, ``ring_in`` bytes are ignored and
+``ring_out_valid`` is 0. ``ring_out_valid`` is 0 from the second rising edge of
+``ring_clk`` after ``ring_rst_n`` falls.
 
 Latency and throughput
 ----------------------
@@ -243,7 +250,8 @@ entry.
 Every request takes one waiter slot. The waiter store has two banks of 256
 slots. The drain has priority over a bank. A new waiter goes to the bank that
 the drain does not read in that cycle, and to the bank with more free slots
-when no drain reads (bank 0 on a tie).
+when no drain reads (bank 0 on a tie). A drained waiter's slot counts as free
+from the cycle in which its record is on ``drain_valid``.
 
 Intake stall
 ~~~~~~~~~~~~
@@ -285,9 +293,9 @@ queue. ``STATUS`` bit 27 is registered from the same value as the stall, so it
 is high in exactly the cycles whose stall was judged against the threshold of
 8.
 
-At the ports, revision B differs only in ``req_stall``, which rises at 8 free
-slots in a bank rather than 4 while a fill is pending, and in the stall
-counters (``STALL_CYCLES``, ``STALL_FILL_CYCLES``), which count the extra cycles.
+At the ports, revision B differs only in ``req_stall``, which rises below 8
+free slots in a bank rather than below 4 while a fill is pending, and in the
+stall counters (``STALL_CYCLES``, ``STALL_FILL_CYCLES``), which count the extra cycles.
 
 Age bound
 ~~~~~~~~~
@@ -359,14 +367,14 @@ address, the exclusive-or of its five bytes. A word holds a 16-bit partial tag
 (group address bits 23:8), a 40-bit successor group, a 4-bit line mask and a
 2-bit confidence.
 
-For each port the top keeps the last demand group that the port sent.
-When a port sends a request for group B after a request for group A, with B
-not equal to A, the predictor trains entry A: with the same tag and successor
-B the confidence rises by one (up to 3) and B's line is added to the mask.
-With the same tag and another successor the confidence falls by one, and at 0
-the successor is replaced by B with a mask of B's line and confidence 1. With
-another tag the entry is replaced by tag A, successor B, B's line and
-confidence 1. Each accepted request also looks up its own group. A hit on the
+For each port the top keeps the group of the last request that the port
+sent, hit or miss. When a port sends a request for group B after a request for
+group A, with B not equal to A, the predictor trains entry A. With the same
+tag and successor B the confidence rises by one (up to 3) and B's line is
+added to the mask. With the same tag and another successor the confidence
+falls by one, and when it reaches 0 the successor is replaced by B with a mask
+of B's line and confidence 1. An entry with another tag is replaced by tag A,
+successor B, B's line and confidence 1. Each accepted request also looks up its own group. A hit on the
 partial tag with confidence at least the threshold (``PF_CONTROL``, reset 2)
 asks for a prefetch of the successor and its mask. The predictor has one
 memory access per cycle and drops training and lookups that it cannot serve
@@ -383,7 +391,9 @@ disabled, or when no entry can be replaced. Otherwise the next entry in
 round-robin order that has no line in flight and no queued read is taken, its
 lines become invalid, and the lines from the lowest to the highest of the mask
 become in flight. One burst with the prefetch tag is queued for the L1, behind
-every demand burst. A prefetch fill makes its line valid.
+every demand burst. A prefetch burst leaves the issue arbiter only when no
+demand burst waits there. Once it is in the two-entry L1 request stage, later
+demand bursts follow it. A prefetch fill makes its line valid.
 
 Writing 1 to ``PF_INVALIDATE`` invalidates every group and marks every line in
 flight to be discarded. Discarded fills are accepted and dropped. The register
@@ -425,7 +435,8 @@ command  name         action of the addressed station
 
 Status bits are set by the addressed station as the header passes. Bit 0
 (accept) is set when the station takes a ``WRITE`` or ``READ``. Bit 1 (busy)
-is set when the station still has an access in progress. The command is then
+is set on a ``WRITE``, ``READ`` or ``FETCH`` while the station still has an
+access in progress. The command is then
 ignored and must be sent again. Bit 2 (done) is set on a ``FETCH`` when the last
 access has completed, and the data bytes then carry the read value. A frame
 with another station id passes unchanged. Software sends a ``READ`` and then
@@ -441,7 +452,7 @@ Slice registers
 
 All registers are 32 bits. Counters count up, wrap, and are cleared by the core
 reset and by ``COUNTER_CLEAR``. Addresses that are not listed read 0 and
-ignore writes.
+ignore writes. Bits outside the listed fields read 0 and ignore writes.
 
 =======  =====================  ======  ==========  ==================================
 address  name                   access  reset       content
@@ -472,6 +483,9 @@ address  name                   access  reset       content
 Top registers
 ~~~~~~~~~~~~~
 
+The top's registers follow the same rules as the slice's. Addresses that are
+not listed, and bits outside the listed fields, read 0 and ignore writes.
+
 =======  =====================  ======  ==========  ==================================
 address  name                   access  reset       content
 =======  =====================  ======  ==========  ==================================
@@ -480,7 +494,10 @@ address  name                   access  reset       content
                                                     confidence threshold
 0x02     ``PF_INVALIDATE``      RW      0           write [0] = 1 to invalidate; reads
                                                     [0] = 1 while in progress
-0x03     ``REQUESTS``           RO      0           requests accepted at the ports
+0x03     ``REQUESTS``           RO      0           requests that have left the
+                                                    port's input registers (up to
+                                                    two a port are accepted and
+                                                    not yet counted)
 0x04     ``PF_HITS``            RO      0           requests answered from the buffer
 0x05     ``PF_ISSUED``          RO      0           prefetch bursts sent
 0x06     ``L1_BURSTS``          RO      0           bursts sent, demand and prefetch
