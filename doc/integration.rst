@@ -216,9 +216,8 @@ reset           clock         synchronization                      minimum asser
 ==============  ============  ===================================  ==============================
 
 The core reset on its own empties the block. Requests, bursts, fills,
-waiters, prefetch lines, the predictor's history, the counters and the
-configuration of both levels are cleared, and only the predictor memory keeps
-its contents. The ring side of the stations is untouched, so a ring access in
+waiters, prefetch lines, the predictor, the counters and the configuration of
+both levels are cleared. The ring side of the stations is untouched, so a ring access in
 progress completes once the reset ends. The ring reset on its own clears only
 the ring side of the stations and loses the frames on the ring, while the
 core side, the configuration and the counters keep their values. All four

@@ -160,11 +160,11 @@ its own clock.
 reset           minimum length                   what it does alone
 ==============  ===============================  ===============================================
 ``rst_n``       16 cycles of ``clk``             Clears every request, burst, fill, waiter,
-                                                 prefetch line, predictor history, counter and
-                                                 configuration register of both levels. The
-                                                 predictor memory keeps its contents. Ring
-                                                 stations keep their ring side. A ring access
-                                                 that is pending completes after the reset ends.
+                                                 prefetch line, counter and configuration
+                                                 register of both levels, and empties the
+                                                 predictor. Ring stations keep their ring side.
+                                                 A ring access that is pending completes after
+                                                 the reset ends.
 ``ring_rst_n``  8 cycles of ``ring_clk``         Clears the ring side of every station: byte
                                                  counters, pending accesses and fetch results.
                                                  Frames on the ring are lost. The core side,
@@ -365,7 +365,9 @@ Predictor
 The predictor is one 256x64 memory indexed by an 8-bit hash of the group
 address, the exclusive-or of its five bytes. A word holds a 16-bit partial tag
 (group address bits 23:8), a 40-bit successor group, a 4-bit line mask and a
-2-bit confidence.
+2-bit confidence. A core reset empties the predictor. A word that training
+has not written since the last core reset is empty, so a lookup of it misses
+and training writes it as a new entry.
 
 For each port the top keeps the group of the last request that the port
 sent, hit or miss. When a port sends a request for group B after a request for
@@ -373,8 +375,8 @@ group A, with B not equal to A, the predictor trains entry A. With the same
 tag and successor B the confidence rises by one (up to 3) and B's line is
 added to the mask. With the same tag and another successor the confidence
 falls by one, and when it reaches 0 the successor is replaced by B with a mask
-of B's line and confidence 1. An entry with another tag is replaced by tag A,
-successor B, B's line and confidence 1. Each accepted request also looks up its own group. A hit on the
+of B's line and confidence 1. An empty entry, or one with another tag, is
+replaced by tag A, successor B, B's line and confidence 1. Each accepted request also looks up its own group. A hit on the
 partial tag with confidence at least the threshold (``PF_CONTROL``, reset 2)
 asks for a prefetch of the successor and its mask. The predictor has one
 memory access per cycle and drops training and lookups that it cannot serve

@@ -62,8 +62,8 @@ Top units
      - two 64x256 macros side by side as one buffer of 64 lines, one access per
        cycle with fills first, and a four-entry hit queue for each port
    * - ``nst_predictor``
-     - one 256x64 macro indexed by a hash of the group address, and the last
-       demand group of each port
+     - one 256x64 macro indexed by a hash of the group address, a written bit
+       for each of its words, and the group of the last request of each port
    * - ``nst_issue_arb``
      - a two-entry burst queue for each slice, the prefetch burst queue, and one
        burst per cycle to the L1 with demand bursts first
@@ -841,10 +841,15 @@ ready, response skid loaded while its
 head is held
 intake head and skid loaded on ready,    flat setup miss of 11.6 ps on the fill tag and
 one copy of the slice fill registers     intake enable paths (run 36)
+a written bit for each predictor word,   a four-state simulation with requests after
+cleared by the core reset                reset: a lookup of a word that no training had
+                                         written could hit and send a prefetch burst for
+                                         a group that no port sent
 =======================================  ===============================================
 
-Neither changes the cycle behaviour at a port of the top. The slice is
-unchanged.
+The first two change no cycle behaviour at a port of the top. The third
+changes only which prefetch bursts are sent, since a core reset now empties
+the predictor. The slice is unchanged.
 
 The outline is frozen with the RTL.
 

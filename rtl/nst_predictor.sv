@@ -24,6 +24,7 @@ module nst_predictor (
   logic [3:0][39:0]  previous_group;
   logic [3:0]        train_pending;
   logic [3:0]        lookup_pending;
+  logic [255:0]      written;
 
   logic              train_read;
   logic [7:0]        train_index;
@@ -34,6 +35,7 @@ module nst_predictor (
   logic [7:0]        write_index;
   logic [63:0]       write_word;
   logic              lookup_read;
+  logic [7:0]        lookup_index;
   logic [15:0]       lookup_tag;
 
   logic [3:0]        train_grant;
@@ -54,6 +56,8 @@ module nst_predictor (
   logic [39:0]       word_successor;
   logic [3:0]        word_mask;
   logic [1:0]        word_confidence;
+  logic              train_word_written;
+  logic              lookup_word_written;
   logic [3:0]        line_bit;
   logic [63:0]       trained_word;
 
@@ -157,6 +161,19 @@ module nst_predictor (
     .rdata (read_word)
   );
 
+  // The memory is neither reset nor cleared, so a word counts only once
+  // training has written it after the last core reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= '0;
+    end else if (write_valid) begin
+      written[write_index] <= 1'b1;
+    end
+  end
+
+  assign train_word_written = written[train_index];
+  assign lookup_word_written = written[lookup_index];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       train_read <= 1'b0;
@@ -177,6 +194,7 @@ module nst_predictor (
       train_line <= train_to_line;
     end
     if (do_lookup) begin
+      lookup_index <= group_hash(lookup_group);
       lookup_tag <= lookup_group[23:8];
     end
     if (train_read) begin
@@ -198,7 +216,7 @@ module nst_predictor (
     trained_word[SUCCESSOR_LSB +: 40] = train_successor;
     trained_word[MASK_LSB +: 4] = line_bit;
     trained_word[CONFIDENCE_LSB +: 2] = 2'd1;
-    if (word_tag == train_tag) begin
+    if (train_word_written & (word_tag == train_tag)) begin
       if (word_successor == train_successor) begin
         trained_word[MASK_LSB +: 4] = word_mask | line_bit;
         trained_word[CONFIDENCE_LSB +: 2] = (word_confidence == 2'd3) ? 2'd3 : word_confidence + 2'd1;
@@ -215,7 +233,7 @@ module nst_predictor (
     if (!rst_n) begin
       prefetch_valid <= 1'b0;
     end else begin
-      prefetch_valid <= lookup_read & (word_tag == lookup_tag) & (word_confidence >= threshold);
+      prefetch_valid <= lookup_read & lookup_word_written & (word_tag == lookup_tag) & (word_confidence >= threshold);
     end
   end
 
