@@ -229,8 +229,14 @@ No port accepts a transfer while the logic behind it is in reset. The core
 ports hold ``trv<p>_req_ready``, ``trv<p>_rsp_valid``, ``l1_req_valid`` and
 ``l1_fill_ready`` at 0 from the first ``clk`` edge at power-up with ``rst_n``
 low, and from the second ``clk`` edge after a later fall of ``rst_n``, until
-the core side leaves reset. ``trv<p>_req_ready`` rises at most 8 cycles of
-``clk`` after ``rst_n`` rises. The ring ports ignore ``ring_in`` while
+the core side leaves reset. ``make flat-timing`` reads the fall of ``rst_n``
+through the clear arcs of the reset synchronizer and pipeline to the
+registers behind these outputs, against the constraints' bound of one period.
+At the slow corner the least slack is 45.6 ps, at the response valid register
+of port 0. ``l1_fill_ready`` selects one of two ready registers (131.2 and
+140.2 ps) by a third that can miss the edge (-50.6 ps), so it is 0 once both
+ready registers are. ``trv<p>_req_ready`` rises at most 8 cycles of ``clk``
+after ``rst_n`` rises. The ring ports ignore ``ring_in`` while
 ``ring_rst_n`` is low and at the first six ``ring_clk`` edges after it rises,
 and hold ``ring_out_valid`` at 0 from the second ``ring_clk`` edge after
 ``ring_rst_n`` falls until six edges after it rises.

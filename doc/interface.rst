@@ -175,9 +175,8 @@ At power-up, with ``rst_n`` low, ``trv<p>_req_ready``, ``l1_fill_ready``,
 ``trv<p>_rsp_valid`` and ``l1_req_valid`` are 0 from the first rising edge of
 ``clk``. When ``rst_n`` falls later, they are 0 from the second rising edge of
 ``clk`` after the fall until the core side leaves reset, because a fall
-shortly before an edge can miss that edge. The path from ``rst_n`` through the
-reset synchronizer's clear to the port registers takes less than one period of
-``clk``. ``trv<p>_req_ready`` rises within 8 cycles of ``clk`` after ``rst_n``
+shortly before an edge can miss that edge, and the fall reaches the registers
+behind these outputs within one period of ``clk``. ``trv<p>_req_ready`` rises within 8 cycles of ``clk`` after ``rst_n``
 rises.
 Every slice leaves reset in the same cycle as the top. The synchronized core
 reset opens every functional clock gate, so a slice whose clock was stopped is

@@ -122,6 +122,22 @@ lassign [slack_figures min] hold_wns hold_tns hold_failing
 set setup_paths [path_lines max 5]
 set hold_paths [path_lines min 5]
 
+# a fall of rst_n, through the clear arcs of the reset synchronizer and pipeline, to the registers behind the port handshakes
+# the SDC bounds every path from rst_n by one clk period, so a positive slack means the fall acts at the second clk edge at most
+set reset_lines {}
+if {$mode eq "func"} {
+  set sta_preset_clear_arcs_enabled 1
+  foreach port [get_ports {trv*_req_ready trv*_rsp_valid l1_req_valid l1_fill_ready}] {
+    foreach register [get_fanin -to $port -startpoints_only -only_cells] {
+      set reach [find_timing_paths -from [get_ports rst_n] -to $register -path_delay max -group_path_count 1]
+      if {![llength $reach]} { error "no path from rst_n reaches [get_full_name $register]" }
+      lappend reset_lines [format "rst_n fall to %s: slack %.1f ps at %s" [get_full_name $port] \
+                             [get_property [lindex $reach 0] slack] [get_full_name $register]]
+    }
+  }
+  set sta_preset_clear_arcs_enabled 0
+}
+
 # clock sinks
 # every register and memory clock pin of both levels, taken at the late arrival as the route stage takes it
 proc sink_level {pin} {
@@ -230,7 +246,7 @@ set summary [list \
   [format "hold: wns %.1f ps tns %.1f ps failing %d" $hold_wns $hold_tns $hold_failing]]
 foreach line $setup_paths { lappend summary "setup path: $line" }
 foreach line $hold_paths { lappend summary "hold path: $line" }
-lappend summary {*}$core_lines {*}$ring_lines {*}$reference_lines
+lappend summary {*}$core_lines {*}$ring_lines {*}$reference_lines {*}$reset_lines
 lappend summary "parasitics: $unannotated drivers without parasitics, none of them with loads"
 if {[info exists ::env(MUTATION)]} { lappend summary "mutation: $::env(MUTATION)" }
 lappend summary {*}$verdicts
