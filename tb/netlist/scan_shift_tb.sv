@@ -33,6 +33,8 @@ module scan_shift_tb;
     .test_mode  (1'b1),
     .scan_in    (scan_in),
     .scan_out   (scan_out),
+    .stimulus   (STIMULUS_IDLE),
+    .observed   (),
     .control    (control)
   );
 
