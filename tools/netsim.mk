@@ -20,7 +20,7 @@ netsim_trace_nst_top := --ring-chains 15,31,47,63,89 --block nst_slice=$(NETSIM_
 SCAN_CASES ?= $(sort $(wildcard tests/cases/scan_*.txt))
 RESET_CASES ?= $(sort $(wildcard tests/cases/reset_*.txt))
 
-.PHONY: scan-shift reset-x
+.PHONY: scan-shift reset-x reset-x-rtl
 
 # the kit models the RVT cells only, so the LVT and SLVT cells get the same models under their own names
 $(NETSIM_DIR)/cells/done: $(netsim_kit)
@@ -40,15 +40,26 @@ $(NETSIM_DIR)/cells/done: $(netsim_kit)
 
 netsim_cells = $(sort $(wildcard $(NETSIM_DIR)/cells/*.v))
 
+# RTL of each level, memory models included, from its design file
+NETSIM_DESIGN_nst_slice ?= designs/nst_slice.json
+NETSIM_DESIGN_nst_top ?= designs/nst_top.json
+netsim_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+
 # one simulation of a testbench, with its exit code left in code
 define netsim_run
 SIM_RUN='$(SIM_RUN)' NETSIM_THREADS=$(NETSIM_THREADS) $(NETSIM_HOOK) $(1) $(2) "$(3)" $(netsim_cells) $(netsim_macros) $(4) $(netsim_tb) tb/netlist/$(1).sv; \
   code=$$?
 endef
 
+# an RTL run takes the kit's RVT models, which hold the clock gate cell of nst_icg
+define netsim_run_rtl
+SIM_RUN='$(SIM_RUN)' NETSIM_THREADS=$(NETSIM_THREADS) $(NETSIM_HOOK) $(1) $(2) "$(3)" $(netsim_kit) $(4) $(netsim_tb) tb/netlist/$(1).sv; \
+  code=$$?
+endef
+
 # verdict lines, run time and peak memory
 define netsim_show
-grep -E '^(pass|FAIL|PASS|start|  chain)' $(1)/sim.log; \
+grep -E '^(pass|FAIL|PASS|start|traffic|  chain)' $(1)/sim.log; \
   awk '/Elapsed/ {wall = $$NF} /Maximum resident/ {memory = $$NF} END {printf "  run time %s, peak memory %.2f GB\n", wall, memory / 1048576}' $(1)/time.txt
 endef
 
@@ -103,7 +114,7 @@ reset-x: $(NETSIM_DIR)/cells/done
 	  $(call netsim_run,reset_x_tb,$$folder,$$define,$$netlists); \
 	  $(call netsim_show,$$folder); \
 	  if test $$code -ne 0 || ! grep -q '^PASS reset from unknown' $$folder/sim.log; then \
-	    echo "FAIL $$level: reset from unknown, exit code $$code"; grep -vE '^(pass|FAIL|PASS|start)' $$folder/sim.log | tail -20; status=1; \
+	    echo "FAIL $$level: reset from unknown, exit code $$code"; grep -vE '^(pass|FAIL|PASS|start|traffic)' $$folder/sim.log | tail -20; status=1; \
 	  fi; \
 	done; \
 	for case in $(RESET_CASES); do \
@@ -124,4 +135,27 @@ reset-x: $(NETSIM_DIR)/cells/done
 	  echo "$$name: rejected as it should be"; \
 	done; \
 	if test $$status -eq 0; then echo "reset-x: PASS"; else echo "reset-x: FAIL"; fi; \
+	exit $$status
+
+# the same testbench on the RTL of both levels, with no netlist and no bad case
+reset-x-rtl:
+	@test -n "$(netsim_kit)" || { echo "FAIL netsim: no cell models in $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	@status=0; \
+	for level in nst_slice nst_top; do \
+	  folder=$(NETSIM_DIR)/$$level/reset_rtl; \
+	  mkdir -p $$folder; \
+	  echo "reset from unknown of the $$level RTL"; \
+	  if test $$level = nst_slice; then design=$(NETSIM_DESIGN_nst_slice); files="$(call netsim_rtl,$(NETSIM_DESIGN_nst_slice))"; define="$(netsim_define_nst_slice)"; \
+	  else design=$(NETSIM_DESIGN_nst_top); files="$(call netsim_rtl,$(NETSIM_DESIGN_nst_top))"; define="$(netsim_define_nst_top)"; fi; \
+	  if test -z "$$files"; then echo "FAIL $$level: no RTL files in $$design"; status=1; continue; fi; \
+	  missing=$$(for file in $$files; do test -f $$file || echo $$file; done); \
+	  if test -n "$$missing"; then echo "FAIL $$level: missing RTL files:" $$missing; status=1; continue; fi; \
+	  $(call netsim_run_rtl,reset_x_tb,$$folder,$$define,$$files); \
+	  $(call netsim_show,$$folder); \
+	  if test $$code -ne 0 || ! grep -q '^PASS reset from unknown' $$folder/sim.log; then \
+	    echo "FAIL $$level: reset from unknown of the RTL, exit code $$code, $$(grep -c '^ERROR' $$folder/sim.log) error lines, the first:"; \
+	    grep -vE '^(pass|FAIL|PASS|start|traffic)' $$folder/sim.log | head -6; status=1; \
+	  fi; \
+	done; \
+	if test $$status -eq 0; then echo "reset-x-rtl: PASS"; else echo "reset-x-rtl: FAIL"; fi; \
 	exit $$status
