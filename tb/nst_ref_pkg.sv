@@ -242,15 +242,20 @@ package nst_ref_pkg;
     return group[23:8];
   endfunction
 
-  // Entries that no training has written are taken to miss. The memory keeps
-  // its contents over a reset and starts unknown, so tests pick partial tags
-  // that neither all zeros nor all ones can match.
+  // A core reset empties the predictor. The memory itself has no reset and
+  // keeps whatever it held, so only an entry that training has written since
+  // the last core reset can hit, and training takes any other entry as empty.
   class predictor_model;
     bit written[256] = '{default: 0};
     logic [15:0] tag[256] = '{default: 0};
     logic [39:0] successor[256] = '{default: 0};
     logic [3:0] mask[256] = '{default: 0};
     int confidence[256] = '{default: 0};
+
+    function void clear();
+      foreach (written[index])
+        written[index] = 0;
+    endfunction
 
     function void train(logic [39:0] from, logic [39:0] to, logic [1:0] to_line);
       logic [7:0] index;

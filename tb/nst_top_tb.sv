@@ -202,6 +202,10 @@ module nst_top_tb;
   predictor_model predictor;
   prefetch_model prefetch;
 
+  // every prefetch must name a group that a port sent after the last core reset
+  bit sent_since_reset[logic [39:0]];
+  bit prefetched_since_reset[logic [39:0]];
+
   // cores
   typedef struct {
     logic [47:0] address;
@@ -379,6 +383,7 @@ module nst_top_tb;
       error(problem);
     count_requests++;
     count_slice_accepted[group[1:0]]++;
+    sent_since_reset[group] = 1;
     if (expected.expect_hit)
       count_expected_hits++;
     if (last_group_valid[port] && last_group[port] != group)
@@ -464,6 +469,9 @@ module nst_top_tb;
     if (l1_outstanding.exists(tag))
       error($sformatf("burst tag %h reused while outstanding", l1_req_tag));
     if (l1_req_tag[9]) begin
+      prefetched_since_reset[l1_req_addr[41:2]] = 1;
+      if (!sent_since_reset.exists(l1_req_addr[41:2]))
+        error($sformatf("prefetch burst for group %h, which no port has sent since the core reset", l1_req_addr[41:2]));
       if (l1_req_tag[8:4] != 5'd0)
         error($sformatf("prefetch tag %h has bits 8:4 set", l1_req_tag));
       problem = prefetch.issue(int'(l1_req_tag[3:0]), l1_req_addr, int'(l1_req_len));
@@ -648,6 +656,9 @@ module nst_top_tb;
     fill_jobs.delete();
     l1_outstanding.delete();
     prefetch.clear();
+    predictor.clear();
+    sent_since_reset.delete();
+    prefetched_since_reset.delete();
     expected_prefetch_address.delete();
     expected_prefetch_len.delete();
     last_prefetch_entry = -1;
@@ -1888,6 +1899,155 @@ module nst_top_tb;
     check_counters("prefetch");
   endtask
 
+  // predictor words
+  function automatic logic [39:0] group_at_hash(logic [39:0] group, logic [7:0] index);
+    group[39:32] = index ^ group[7:0] ^ group[15:8] ^ group[23:16] ^ group[31:24];
+    return group;
+  endfunction
+
+  function automatic logic [63:0] predictor_word(logic [15:0] tag, logic [39:0] successor, logic [3:0] mask,
+                                                 logic [1:0] confidence);
+    return {2'b00, confidence, mask, successor, tag};
+  endfunction
+
+  function automatic void shuffle_groups(ref logic [39:0] groups[$]);
+    for (int index = groups.size() - 1; index > 0; index--) begin
+      int other;
+      logic [39:0] group;
+      other = rng.below(index + 1);
+      group = groups[index];
+      groups[index] = groups[other];
+      groups[other] = group;
+    end
+  endfunction
+
+  // one request every eight cycles, the ports in turn, so the predictor drops nothing
+  task automatic send_spaced(logic [39:0] groups[$]);
+    longint start;
+    start = cycle + 4;
+    foreach (groups[index]) begin
+      push(index % PORTS, {groups[index], 2'(rng.next())}, start);
+      start += 8;
+    end
+    wait_quiet();
+    wait_prefetch_settled();
+  endtask
+
+  // Every hash index gets one group. The first few words hold the tag of
+  // their group and a successor that no port ever sends, at confidence 3
+  // with every line, and the others hold random bits, half of them under the
+  // tag of their group. Some tags are all zeros or all ones, which is what a
+  // memory that starts at either value holds.
+  task automatic test_predictor_cold();
+    localparam int COLD_GROUPS = 8;
+    logic [7:0] order[256];
+    logic [39:0] cold[COLD_GROUPS];
+    logic [39:0] never_sent[COLD_GROUPS];
+    logic [39:0] groups[$];
+    logic [63:0] words[256];
+    logic [39:0] trained;
+    logic [39:0] trained_before_reset;
+    bit taken[logic [39:0]];
+    int preloaded_hits;
+
+    foreach (order[index])
+      order[index] = 8'(index);
+    for (int index = 255; index > 0; index--) begin
+      int other;
+      logic [7:0] swap;
+      other = rng.below(index + 1);
+      swap = order[index];
+      order[index] = order[other];
+      order[other] = swap;
+    end
+    for (int index = 0; index < 256; index++) begin
+      logic [39:0] group;
+      group = random_group(rng.below(SLICES));
+      if (index >= COLD_GROUPS && index < COLD_GROUPS + 4)
+        group[23:8] = 16'h0000;
+      else if (index >= COLD_GROUPS + 4 && index < COLD_GROUPS + 8)
+        group[23:8] = 16'hFFFF;
+      group = group_at_hash(group, order[index]);
+      taken[group] = 1;
+      groups.push_back(group);
+    end
+    for (int index = 0; index < 256; index++) begin
+      if (index < COLD_GROUPS) begin
+        cold[index] = groups[index];
+        never_sent[index] = fresh_group(rng.below(SLICES), taken);
+        words[order[index]] = predictor_word(predictor_tag(cold[index]), never_sent[index], 4'hF, 2'd3);
+      end else begin
+        words[order[index]] = {rng.next(), rng.next()};
+        if (rng.chance(50))
+          words[order[index]][15:0] = predictor_tag(groups[index]);
+      end
+    end
+    shuffle_groups(groups);
+
+    // The memory model is written while the core reset holds the predictor
+    // idle. Netlists have no such path, so only simulator runs that define
+    // PREDICTOR_PRELOAD write it, and the others start from the memory's own
+    // power-up contents.
+    fork
+      start_top();
+      begin
+        repeat (2) @(negedge clk);
+        repeat (4) @(posedge clk);
+`ifdef PREDICTOR_PRELOAD
+        foreach (words[index])
+          dut.u_predictor.u_table.u_macro.mem[index] = words[index];
+        $display("NOTE predictor memory preloaded, %0d words with a successor that no port sends", COLD_GROUPS);
+`else
+        $display("NOTE predictor memory not preloaded");
+`endif
+      end
+    join
+    predict_prefetch = 1;
+    hits_exact = 1;
+    prefetch_ever_on = 1;
+    fill_delay_min = 4;
+    fill_delay_max = 12;
+
+    // prefetch on at threshold 0, so any word whose tag matches would hit
+    write_pf_control(32'h1);
+    send_spaced(groups);
+    preloaded_hits = 0;
+    foreach (never_sent[index]) begin
+      if (sent_since_reset.exists(never_sent[index]))
+        error($sformatf("bench sent the preloaded successor %h", never_sent[index]));
+      if (prefetched_since_reset.exists(never_sent[index]))
+        preloaded_hits++;
+    end
+    $display("NOTE %0d prefetch bursts before any training, %0d of them for preloaded successors", count_prefetch_bursts,
+             preloaded_hits);
+    if (count_prefetch_bursts != 0)
+      error($sformatf("%0d prefetch bursts from predictor words that no training wrote since the core reset",
+                      count_prefetch_bursts));
+
+    // training after the reset predicts
+    trained = fresh_group(rng.below(SLICES), taken);
+    pairs(0, cold[0], trained, 2);
+    if (prefetch.entry_of(trained) < 0)
+      error($sformatf("successor %h trained after the core reset was never prefetched", trained));
+
+    // training before a core reset in mid-run
+    trained_before_reset = fresh_group(rng.below(SLICES), taken);
+    pairs(1, cold[1], trained_before_reset, 4);
+    if (prefetch.entry_of(trained_before_reset) < 0)
+      error($sformatf("successor %h was never prefetched before the core reset", trained_before_reset));
+    core_reset(CORE_RESET_MIN);
+    repeat (READY_AFTER_RESET_MAX + 4) @(posedge clk);
+    write_pf_control(32'h1);
+    single(1, {cold[1], 2'(rng.next())});
+    wait_prefetch_settled();
+    $display("NOTE %0d prefetch bursts after the core reset and a request for group %h", count_prefetch_bursts, cold[1]);
+    if (count_prefetch_bursts != 0)
+      error($sformatf("%0d prefetch bursts after the core reset from a word trained before it", count_prefetch_bursts));
+    send_spaced(groups);
+    $display("NOTE %0d prefetch bursts after the core reset in all", count_prefetch_bursts);
+    check_counters("predictor cold");
+  endtask
+
   task automatic test_latency();
     start_top();
     write_pf_control(32'h0);
@@ -2018,13 +2178,51 @@ module nst_top_tb;
     check_counters("random");
   endtask
 
+  // stimulus settings as a test finds them when it runs alone
+  function automatic void default_settings();
+    generate_mode = GENERATE_NONE;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_pool[slice].delete();
+      burst_order[slice].delete();
+    end
+    foreach (slice_list[list])
+      slice_list[list].delete();
+    coupled = 0;
+    coupled_groups.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      next_slot[port] = 0;
+      rsp_percent[port] = 0;
+      rsp_hold_until[port] = 0;
+    end
+    l1_req_percent = 100;
+    l1_req_hold_until = 0;
+    fill_delay_min = 4;
+    fill_delay_max = 20;
+    fill_window = 1;
+    fill_percent = 100;
+    hold_new_fills = 0;
+    hold_prefetch_fills = 0;
+    stale_release = 0;
+    stale_limit = 0;
+    predict_prefetch = 0;
+    hits_exact = 0;
+    prefetch_ever_on = 1;
+    record_bursts = 0;
+    measure_miss_latency = 0;
+    miss_latency_max = 0;
+    miss_measured.delete();
+    hit_latency_bound = 0;
+    hit_latency_max = 0;
+  endfunction
+
   // run
   initial begin
+    string names[$];
+    int start;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    rng = new(seed * 104729 + test.len());
     revision_b = slice_revision_b();
     foreach (slot_used[port, slot])
       slot_used[port][slot] = 0;
@@ -2032,24 +2230,36 @@ module nst_top_tb;
     scoreboard = new();
     predictor = new();
     prefetch = new();
-    prefetch_ever_on = 1;
-    $display("NOTE top bench test=%s seed=%0d revision %s", test, seed, revision_b ? "B" : "A");
 
-    case (test)
-      "workload": test_workload();
-      "idle": test_idle();
-      "ring_idle": test_ring_idle();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "reset_both": test_reset_both();
-      "backpressure": test_backpressure();
-      "prefetch": test_prefetch();
-      "latency": test_latency();
-      "invalidate": test_invalidate();
-      "coupled": test_coupled();
-      "random": test_random();
-      default: error($sformatf("unknown test %s", test));
-    endcase
+    // a comma-separated list runs its tests one after another
+    start = 0;
+    for (int index = 0; index <= test.len(); index++)
+      if (index == test.len() || test[index] == ",") begin
+        names.push_back(test.substr(start, index - 1));
+        start = index + 1;
+      end
+
+    foreach (names[index]) begin
+      default_settings();
+      rng = new(seed * 104729 + names[index].len());
+      $display("NOTE top bench test=%s seed=%0d revision %s", names[index], seed, revision_b ? "B" : "A");
+      case (names[index])
+        "workload": test_workload();
+        "idle": test_idle();
+        "ring_idle": test_ring_idle();
+        "reset_core": test_reset_core();
+        "reset_ring": test_reset_ring();
+        "reset_both": test_reset_both();
+        "backpressure": test_backpressure();
+        "prefetch": test_prefetch();
+        "predictor_cold": test_predictor_cold();
+        "latency": test_latency();
+        "invalidate": test_invalidate();
+        "coupled": test_coupled();
+        "random": test_random();
+        default: error($sformatf("unknown test %s", names[index]));
+      endcase
+    end
 
     errors += ring.errors;
     $display("FIGURE cycles %0d", cycle);
