@@ -76,7 +76,7 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=backpressure",
-      "+test=prefetch",
+      "+test=predictor_cold,prefetch",
       "+test=latency",
       "+test=invalidate",
       "+test=coupled",
