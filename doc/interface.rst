@@ -194,8 +194,13 @@ was accepted, and a request that misses gives ``l1_req_valid`` for its burst
 no later than 9 cycles after its acceptance.
 
 The block accepts one request per slice per cycle when the four ports send to
-four different slices, and takes one fill line per cycle when each line has up
-to four waiters spread over the ports and the ports take their responses.
+four different slices. A fill line holds its staging line for about 4 + w
+cycles, where w is its number of waiters, so eight staging lines take just
+under one fill line per cycle when each line has up to four waiters spread
+over the ports and the ports take their responses. The top testbench's
+``workload`` test, whose lines have one to four waiters, measures 0.922 to
+0.983 lines per cycle over seeds 1 to 40 at commit ``e37c5b5`` (0.951 on seed
+1).
 
 Request path
 ------------
