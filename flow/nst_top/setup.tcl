@@ -125,6 +125,12 @@ set hold_margin 10.0
 # 10 ps of setup as well
 set setup_margin 10.0
 
+# repair weight
+# the top's own cells fill about a quarter of its area, yet at the default
+# weight every repair stopped on slice 3's drain paths, 43 ps short at the
+# route, because a further step cost more area than it gained (run 44)
+set repair_area_weight 20
+
 # routing
 # M1 carries the cells' own pins, and signal wires start on M2
 set clock_layers M4-M7
