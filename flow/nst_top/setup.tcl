@@ -142,3 +142,7 @@ set overflow_max 6000
 # the column's detours after the last repair cost up to 55 ps (run 36), so the
 # routed top gets repair rounds on its extracted wires
 set routed_repair_rounds 3
+# the rounds stopped 24.5 ps short on 12 endpoints of the return crossbar and
+# the port skid gates (run 45), so they also take the steps that close a narrow
+# miss on routed wires
+set routed_repair_narrow 1
