@@ -9,8 +9,6 @@ TOOL_THREADS ?= 8
 PNR_RUN ?= $(PNR) -exit -no_splash -threads $(TOOL_THREADS)
 # repair rounds on routed wires, for the levels that ask for them
 export ROUTED_REPAIR := $(abspath tools/hooks/routed_repair.tcl)
-# the area that repairs may trade for slack, for the levels that set a weight
-export REPAIR_WEIGHT := $(abspath tools/hooks/repair_weight.tcl)
 SIM_RUN ?= $(SIM) sim
 
 # synthesis inputs
