@@ -237,9 +237,8 @@ module nst_predictor (
     end
   end
 
-  // loaded from written words only, because the prefetch tags compare the group in every cycle
   always_ff @(posedge clk) begin
-    if (lookup_read & lookup_word_written) begin
+    if (lookup_read) begin
       prefetch_group <= word_successor;
       prefetch_mask <= word_mask;
     end

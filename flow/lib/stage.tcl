@@ -41,15 +41,10 @@ proc load_netlist {} {
 }
 
 proc load_stage {stage {corners {slow fast}}} {
-  global level repair_area_weight
+  global level
   read_libraries $corners
   read_db [require_file [file join [stage_dir $stage] $level.odb]]
   read_constraints
-  if {[info exists repair_area_weight]} {
-    if {![info exists ::env(REPAIR_WEIGHT)]} { error "repair_area_weight is set and REPAIR_WEIGHT names no hook" }
-    source $::env(REPAIR_WEIGHT)
-    repair_weight $repair_area_weight
-  }
 }
 
 # cells made by odb scripts come without supply pins joined

@@ -125,12 +125,6 @@ set hold_margin 10.0
 # 10 ps of setup as well
 set setup_margin 10.0
 
-# repair weight
-# the top's own cells fill about a quarter of its area, yet at the default
-# weight every repair stopped on slice 3's drain paths, 43 ps short at the
-# route, because a further step cost more area than it gained (run 44)
-set repair_area_weight 20
-
 # routing
 # M1 carries the cells' own pins, and signal wires start on M2
 set clock_layers M4-M7
@@ -142,7 +136,3 @@ set overflow_max 6000
 # the column's detours after the last repair cost up to 55 ps (run 36), so the
 # routed top gets repair rounds on its extracted wires
 set routed_repair_rounds 3
-# the rounds stopped 24.5 ps short on 12 endpoints of the return crossbar and
-# the port skid gates (run 45), so they also take the steps that close a narrow
-# miss on routed wires
-set routed_repair_narrow 1
