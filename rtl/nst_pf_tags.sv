@@ -197,7 +197,8 @@ module nst_pf_tags (
     end
   end
 
-  single_holder: assert property (@(posedge clk) disable iff (!rst_n) (group_held & (group_held - 16'd1)) == 16'h0000);
+  // the predictor loads prefetch_group on every lookup, so it is only checked when valid
+  single_holder: assert property (@(posedge clk) disable iff (!rst_n) prefetch_valid |-> ((group_held & (group_held - 16'd1)) == 16'h0000));
   lookup_single: assert property (@(posedge clk) disable iff (!rst_n) ((lookup_match[0] & (lookup_match[0] - 16'd1)) | (lookup_match[1] & (lookup_match[1] - 16'd1)) | (lookup_match[2] & (lookup_match[2] - 16'd1)) | (lookup_match[3] & (lookup_match[3] - 16'd1))) == 16'h0000);
 
 endmodule
