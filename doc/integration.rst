@@ -13,9 +13,9 @@ specification, section Top ports.
 
 Every figure below names the run of the run table, or the check, that made
 it. The slice's figures are those of slice run 34. The top's are those of top
-run 42, which was built from the RTL with the parking registers of the record
-queues (the interface specification, section Fill and drain), unless a figure
-names an earlier run. The SRAM macros have timing views for the typical
+run 47, which was built from the RTL with the predictor's written bits and
+whose route stage ends with an ECO on five L1 fill inputs (the run record
+Predictor emptied by the core reset), unless a figure names an earlier run. The SRAM macros have timing views for the typical
 corner only, derated by 10% at every corner, and no power model. Every
 timing, power and IR figure therefore rests on those models and is an
 estimate until characterized views replace them. The block is not signed off
@@ -33,7 +33,7 @@ is wide.
 ==============  ======================  ======================  ============
 level           die                     core                    run
 ==============  ======================  ======================  ============
-``nst_top``     317.736 x 396.900 um    315.576 x 394.740 um    top run 42
+``nst_top``     317.736 x 396.900 um    315.576 x 394.740 um    top run 47
                 (126,107 um2)
 ``nst_slice``   119.880 x 145.800 um    117.720 x 143.640 um    slice run 34
                 (17,478.5 um2)
@@ -44,8 +44,8 @@ is larger than the specification's goal of 107,000 um2, because the 2,048
 response wires between the staging lines and the port registers need the
 60 um column. A column of 33 um overflowed global routing in every floorplan
 that was tried (top runs 18, 39 and 40). The top's own cells therefore fill
-little of its area. On top run 42 they cover 15,349.3 um2, 6.5% of them are
-SLVT cells, and the top's own utilization is 26.5% at the start and 35.5%
+little of its area. On top run 47 they cover 15,699.7 um2, 6.4% of them are
+SLVT cells, and the top's own utilization is 26.7% at the start and 36.2%
 routed, against a target of 60% that stands in the pending list
 (``make check-targets``).
 
@@ -121,14 +121,14 @@ through the top's grid, so the two levels split the limit into shares of 0.5%
 for the slice and 2.0% for the top. ``make ir-drop`` judges each level against
 its share and fails as well when the two levels together exceed 2.5% on
 either rail (verdict ``ir_drop_sum``). The figures below are those of
-``make ir-drop`` on slice run 34 and top run 42.
+``make ir-drop`` on slice run 34 and top run 47.
 
 ==============  ======  ===========================  ===========================
 level           share   worst drop on ``VDD``        worst drop on ``VSS``
 ==============  ======  ===========================  ===========================
 ``nst_slice``   0.5%    0.35% (2.48 mV)              0.42% (2.93 mV)
-``nst_top``     2.0%    1.04% (7.30 mV)              0.94% (6.60 mV)
-together        2.5%    1.40%                        1.36%
+``nst_top``     2.0%    1.05% (7.33 mV)              0.95% (6.64 mV)
+together        2.5%    1.40%                        1.37%
 ==============  ======  ===========================  ===========================
 
 The slice's row is the worst of the four slices, each fed over its own M6
@@ -146,10 +146,10 @@ at those nodes, against the top's share of 2.0%, and 1.01% at the worst node
 outside the slices. With the slice's 0.41% the command's figures add up to
 2.12%, within 2.5%. Revision B's top reads the same.
 
-The standard cells of the whole block draw 116.36 mW in the top's workload
-run at the typical corner and 10.45 mW when the block is idle. Idle power is
-thus 9.0% of full load, within the specification's limit of 15%
-(``make idle-power``, top run 42).
+The standard cells of the whole block draw 117.35 mW in the top's workload
+run at the typical corner and 11.11 mW when the block is idle. Idle power is
+thus 9.5% of full load, within the specification's limit of 15%
+(``make idle-power``, top run 47).
 
 Clocks
 ------
@@ -172,26 +172,26 @@ insertion delay, which the slice's timing views carry, and the Liberty views
 of each level carry the level's own insertion delay in every clock arc.
 
 =============================================  ==================  ==================
-figure at the slow corner                      slice, run 34       top, run 42
+figure at the slow corner                      slice, run 34       top, run 47
 =============================================  ==================  ==================
-``clk`` insertion, mean register arrival       360.5 ps (355.0     737.3 ps (708.7
-                                               to 368.9 ps)        to 776.5 ps)
-``clk`` mean arrival at the memories           ..                  746.4 ps
-``clk`` arrival at the slices' clock pins      ..                  738.4 ps (726.8
-                                                                   to 752.4 ps)
-``ring_clk`` insertion, mean register arrival  133.9 ps            477.3 ps (468.3
-                                                                   to 478.7 ps)
-``clk`` skew of the level alone                13.9 ps             67.9 ps
-``ring_clk`` skew of the level alone           ..                  15.1 ps
-``clk`` skew across both levels, slow / fast   ..                  67.9 / 34.1 ps
+``clk`` insertion, mean register arrival       360.5 ps (355.0     735.3 ps (716.5
+                                               to 368.9 ps)        to 783.5 ps)
+``clk`` mean arrival at the memories           ..                  742.2 ps
+``clk`` arrival at the slices' clock pins      ..                  731.5 ps (718.2
+                                                                   to 742.1 ps)
+``ring_clk`` insertion, mean register arrival  133.9 ps            515.3 ps (497.1
+                                                                   to 516.7 ps)
+``clk`` skew of the level alone                13.9 ps             67.0 ps
+``ring_clk`` skew of the level alone           ..                  32.5 ps
+``clk`` skew across both levels, slow / fast   ..                  67.0 / 34.2 ps
 =============================================  ==================  ==================
 
 The slice's insertion figures are those of its timing views. The top's come
-from the route stage of top run 42. Its register arrivals cover the top's own
+from the route stage of top run 47. Its register arrivals cover the top's own
 registers, and its skew over all sinks counts the slices' trees from their
 views. The skew across both levels is that of ``make flat-timing``, against
 the specification's limit of 120 ps. The port budgets below count from the
-mean ``clk`` register arrival, which is 737.3 ps in the top alone. With 5%
+mean ``clk`` register arrival, which is 735.3 ps in the top alone. With 5%
 derates on both sides of a port path, an insertion of that size costs the
 port paths about 74 ps of their budget.
 
@@ -268,9 +268,9 @@ top chains  flops             slice chains          ``ring_clk`` chain
 Every other chain is on ``clk``.
 
 The chains hold 63 to 732 flops each (``make scan-shift`` on slice run 34 and
-top run 42: 692 to 693 on the slices' ``clk`` chains, 68 on their ring chains,
-731 to 732 on the top's ``clk`` chains and 63 on its ring chain), so one load
-takes 732 shift cycles. The check traces every chain
+top run 47: 692 to 693 on the slices' ``clk`` chains, 68 on their ring chains,
+741 to 742 on the top's ``clk`` chains and 63 on its ring chain), so one load
+takes 742 shift cycles. The check traces every chain
 of the routed netlists against this numbering and shifts a pattern through
 each of them in simulation.
 
@@ -312,15 +312,15 @@ pin by one period of its own clock (952 ps and 5 ns), with no hold check.
 The levels meet their constraints with the following slack.
 
 =================================================  ==================  ==============
-figure                                             slice, run 34       top, run 42
+figure                                             slice, run 34       top, run 47
 =================================================  ==================  ==============
-setup, slow corner, functional mode                +22.0 ps            +10.5 ps
-hold, fast corner, functional mode                 +6.7 ps             +11.0 ps
-setup, fast corner, functional mode                +244.0 ps           +209.8 ps
-hold, slow corner, functional mode                 +20.4 ps            +29.3 ps
+setup, slow corner, functional mode                +22.0 ps            +11.9 ps
+hold, fast corner, functional mode                 +6.7 ps             +12.4 ps
+setup, fast corner, functional mode                +244.0 ps           +196.1 ps
+hold, slow corner, functional mode                 +20.4 ps            +28.4 ps
 setup, slow corner, shift mode                     +204.4 ps           ..
 hold, fast corner, shift mode                      +6.7 ps             ..
-setup across both levels, functional mode, slow    ..                  +3.4 ps
+setup across both levels, functional mode, slow    ..                  +6.1 ps
 setup across both levels, shift mode, slow         ..                  +204.4 ps
 hold across both levels, both modes, fast          ..                  +6.7 ps
 =================================================  ==================  ==============
@@ -330,13 +330,20 @@ the slice's shift-mode figures from the flow's timing of the routed slice in
 ``make revb-slice``, and those across both levels from ``make flat-timing``.
 All of them are estimates, because they rest on the typical-only SRAM views.
 
-The worst setup across both levels runs from ``l1_fill_data[30]`` into
-``u_l1_if``, a path with +12.9 ps in the top alone. Its input delay counts
-from the clock's mean arrival, which flat timing takes over the slices'
-registers too (741.5 ps against 732.1 ps in the top alone). That accounts for
-9.4 ps of the 9.5 ps that the path loses across both levels. The worst hold
-across both levels is the slice's own scan hop in the waiter allocator
-``u_alloc`` of every slice.
+The worst setup across both levels runs from ``l1_fill_data[333]`` into
+``u_l1_if`` (+6.1 ps). The input delays count from the clock's mean arrival,
+which flat timing takes over the slices' registers too (737.9 ps at its
+reference register), so the L1 inputs hold less slack across both levels
+than in the top alone. The worst hold across both levels is the slice's own
+scan hop in the waiter allocator ``u_alloc`` of every slice.
+
+The sign-off command reads the same inputs tighter than the flow, because it
+takes the mean clock arrival from its own extraction. On top run 43 it read
+``l1_fill_data[371]`` at -3.3 ps and four more fill inputs under 10 ps. The
+top's route stage therefore ends with an ECO on the routed database that
+takes the buffer chains of those five inputs from BUFx2 to BUFx4f (19 cells),
+and the command reads run 47 at +13.6 ps of setup and +11.5 ps of hold over
+both modes and every corner.
 
 Views
 ~~~~~
@@ -370,7 +377,7 @@ built with.
 Both levels are proved equal from the RTL to the routed netlist
 (``make equiv``). The routed netlist of each level is proved equal to its
 synthesized netlist, and the synthesized netlist to the RTL. The top's second
-step holds for top run 42 from any power-up state (the run record Equivalence
+step holds for top run 47 from any power-up state (the run record Equivalence
 of the top with the RTL, section Results).
 
 ``make revb-views`` writes the views of revision B in the same form, with a
@@ -483,12 +490,12 @@ interface specification, section Intake stall.
      - pins and obstructions identical, 63 of 458 arcs differ at SS
        (``make revb-slice-views``)
    * - top layout
-     - top run 42
-     - top run 42, unchanged
+     - top run 47
+     - top run 47, unchanged
    * - top alone, setup and hold
-     - +10.5 ps and +11.0 ps
-     - +10.5 ps and +11.0 ps on revision B's slice views, and +337.2 ps of
-       setup and +57.1 ps of hold on the paths from the slices' ``req_stall``
+     - +11.9 ps and +12.4 ps
+     - +11.9 ps and +12.4 ps on revision B's slice views, and +160.0 ps of
+       setup and +54.5 ps of hold on the paths from the slices' ``req_stall``
        pins (``make revb-top``)
    * - the project's checks across both levels
      - all six pass with the figures given above (flat timing, scan shift,
@@ -513,8 +520,8 @@ less. The setup of the ``fill_valid`` input rose by 39.8 ps at SS (25.8 ps at
 FF), because the fill-pending bit that it sets now feeds the stall. The
 minimum period arc of the clock rose by 22.3 ps at TT and 18.5 ps at FF, and
 the insertion delays moved by at most 0.1 ps. The top keeps its figures of
-run 42 on these views, so the paths into ``fill_valid`` keep at least
-+10.5 ps.
+run 47 on these views, so the paths into ``fill_valid`` keep at least
++11.9 ps.
 
 ``make revb-checks`` runs the six checks of revision A on revision B's slice
 inside top run 42. All six pass with the figures of revision A: flat timing

@@ -41,3 +41,8 @@ run,level,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_ar
 40,nst_top,frozen outline; staging fenced under the column; buffer halves east of it,place,-0.182,-10.590,-0.291,1741194,-,13921.3,104095.1,84.4,8.6,top_outline.rst
 41,nst_top,as run 38 with repairs aimed at 10 ps of hold and routed rounds at 10 ps of setup,route,0.011,0.000,0.012,749,0,15535.2,124570.5,71.9,6.9,top_hold_margin.rst
 42,nst_top,parking registers in the record queues (65340 cells),route,0.011,0.000,0.011,622,0,15349.3,124570.5,71.7,6.5,fill_rate.rst
+43,nst_top,written bit for each predictor word (65692 cells),route,0.0118,0.000,0.0124,663,0,15699.0,124570.5,72.0,6.4,predictor_reset.rst
+44,nst_top,prefetch registers loaded from written words only (65794 cells),route,-0.0431,-0.3774,0.0113,721,0,15757.3,124570.5,72.0,6.9,predictor_reset.rst
+45,nst_top,as run 44 with the top's repair area weight at 20,route,-0.0245,-0.1854,0.0120,867,0,15978.5,124570.5,72.2,7.8,predictor_reset.rst
+46,nst_top,as run 45 with the narrow-miss rounds on routed wires,route,-0.0246,-0.0931,0.0120,867,0,15979.8,124570.5,72.2,7.8,predictor_reset.rst
+47,nst_top,run 43 with the input ECO of five L1 fill inputs (19 buffers upsized),route,0.0119,0.000,0.0124,663,0,15699.7,124570.5,72.0,6.4,predictor_reset.rst

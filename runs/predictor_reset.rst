@@ -1,0 +1,128 @@
+Predictor emptied by the core reset
+===================================
+
+The predictor's 256x64 memory has no reset. Before this change a lookup of a
+word that no training had written since power-up could match its 16-bit
+partial tag and send an L1 burst with the prefetch tag for a group that no
+port sent, and training read and rewrote whatever word it found. In a
+four-state simulation of the top with requests after reset, the first lookup
+made ``l1_req_valid`` unknown. The reset-from-unknown simulation of the time
+sent no request, so it never read the memory.
+
+Fix
+---
+
+A written bit for each word, in flops, is cleared by the core reset and set
+by each training write. A lookup hits only a written word, and training takes
+an unwritten word as empty (commit ``e37c5b5``). The prefetch group and mask
+registers still load from every word that a lookup reads. Nothing uses them
+unless ``prefetch_valid`` is high, which needs a written word, but the
+prefetch tags compare the group with every held group in each cycle, and the
+assertion ``single_holder`` failed on the unknown group in the four-state
+RTL run from 931.5 ns. The assertion now holds at every valid prefetch
+(commit ``43f10be``).
+
+Loading the two registers from written words only was tried first (commit
+``091b3e7``). It left the top's logic as it was, but moved its placement, and
+the top missed setup in three runs, so it was taken back and the layout of
+run 43 stands.
+
+===  ==============================================  ========  ======  ======  ========
+run  change                                          setup     TNS     hold    overflow
+                                                     (ps)      (ps)    (ps)    (global)
+===  ==============================================  ========  ======  ======  ========
+42   before this change                              +10.5     0       +11.0   622
+43   written bits (``e37c5b5``), 65,692 cells         +11.8     0       +12.4   663
+44   prefetch registers from written words only       -43.1     -377.4  +11.3   721
+45   as 44, repair area weight 20                    -24.5     -185.4  +12.0   867
+46   as 45, narrow-miss rounds on routed wires       -24.6     -93.1   +12.0   867
+===  ==============================================  ========  ======  ======  ========
+
+Run 44 failed on 23 endpoints of the return crossbar, on drain paths from
+slice 3 (``drain_nodata`` and ``drain_valid`` to ``drain_credit[0]`` and
+``queue_valid[18..23]``), where the repairs of every stage stopped because a
+further step cost more area than it gained. Runs 45 and 46 let the repairs
+spend more area and took the router's steps for a narrow miss, and failed on
+12 and 8 endpoints: port 1's skid valid through the return crossbar to port
+2's skid clock gate copies, and drain paths from slices 1 and 3 to the
+crossbar's queue and read pointers. Each run rebuilt the top from synthesis,
+so every figure includes a new placement. Run 43 was rebuilt in a second build
+folder at ``e37c5b5`` with the same figures, and at ``43f10be`` synthesis
+gives the same netlist, so its database is the one signed off. The router
+reported 0 violations and 0 unrouted nets in all five runs.
+
+Input ECO
+---------
+
+The sign-off command's slack check on run 43 (func, SS) failed on one of
+39,002 endpoints, 47 of 48 items passed::
+
+    fail setup/func/SS: -0.003305 ns (at least 0), l1_fill_data[371] to u_l1_if.fill_data[371]$_DFF_P_/D
+
+Four more L1 fill inputs read under 10 ps (``fill_data[283]`` +1.4 ps,
+``[417]`` +5.9 ps, ``[442]`` +6.8 ps and ``[352]`` +9.1 ps), the next one
++16.7 ps. The flow read all five above its 10 ps aim. The command times the
+inputs from the mean clock arrival of its own extraction (743.9 ps at a
+staging register), and the capture registers sit behind copies of the fill
+clock gate at 658.7 ps, early derate. Each path is a chain of six BUFx2 cells
+from the east pins, and the last drove 18.3 fF at 105 ps of slew, which cost
+52.3 ps of setup time at the register.
+
+The top's route stage now ends with a scripted ECO on the routed database
+(run 47). It walks back from the five registers, takes every BUFx2 or BUFx3 of
+their chains to BUFx4f of the same threshold voltage (19 cells), legalizes,
+and routes the changed nets again. The flow's figures stayed at +11.9 ps of
+setup and +12.4 ps of hold, with 0 router violations and 0 unrouted nets.
+
+Tests
+-----
+
+``predictor_cold`` in the top testbench preloads the memory model (with
+``PREDICTOR_PRELOAD``) so that eight words hold the tag of their group, a
+successor that no port sends, every line and confidence 3, sends every group
+at threshold 0, and resets the core in mid-run after training a pair. Every
+prefetch burst of every test must name a group sent since the last core
+reset. The reset-from-unknown testbench now runs a traffic phase after its
+idle cycles, on the RTL (``make reset-x-rtl``) and on the routed netlists
+(``make reset-x``).
+
+``predictor_cold`` on the RTL without written bits (commit ``60510a0``) fails. It
+passes with a written bit for each word in flops, cleared by the core reset and
+set by each training write, so that a lookup hits only a written word and
+training takes an unwritten word as empty. The results below come from runs of
+the test alone on seed 1 in the simulator, with registers starting at zero.
+
+====================  =========  =======  ========================  ==============
+predictor             preloaded  verdict  prefetch bursts before    first error at
+                                          training (preloaded       cycle
+                                          successors)
+====================  =========  =======  ========================  ==============
+without written bits  yes        fail     125 (8 of 8)              256
+without written bits  no         fail     0                         3,299
+with written bits     yes        pass     0                         none
+with written bits     no         pass     0                         none
+====================  =========  =======  ========================  ==============
+
+Every failing run starts with a line of the following kind, here from the
+preloaded run::
+
+    ERROR 244000 cycle 256: prefetch burst for group c4632c74c4, which no port has sent since the core reset
+
+Without written bits the request for the group trained before the reset in
+mid-run gives 1 prefetch burst, and 248 prefetch bursts follow the reset in all
+(253 without the preload). With written bits the request gives none, and the
+only prefetch after the reset is the one that training after the reset asks
+for. The preloaded test also failed without written bits on seeds 2 to 6 (119
+to 132 prefetch bursts before training, 8 of 8 preloaded successors among them)
+and passed on all five with them. Each part of the change left out alone made
+the test fail in a copy outside the project, preloaded or not: the written bit
+in the lookup, the written bit in training, and the clearing of the bits by the
+core reset.
+
+In the sign-off command's bench check, whose Verilator runs do not preload, the
+run ``test=predictor_cold,prefetch`` fails without written bits with the error
+at cycle 3,299 (15 of 16 items passed), and with written bits all 16 items
+pass. The figures of the other runs are unchanged. The same builds, with the
+test run alone from random register and memory contents
+(``+verilator+rand+reset+2``), give the same verdicts.
+
