@@ -24,18 +24,19 @@ RTL run from 931.5 ns. The assertion now holds at every valid prefetch
 
 Loading the two registers from written words only was tried first (commit
 ``091b3e7``). It left the top's logic as it was, but moved its placement, and
-the top missed setup in three runs, so it was taken back and the layout of
-run 43 stands.
+the top missed setup in three runs, so it was taken back, and the layout of
+run 43 stands with the input ECO below (run 47).
 
 ===  ==============================================  ========  ======  ======  ========
 run  change                                          setup     TNS     hold    overflow
                                                      (ps)      (ps)    (ps)    (global)
 ===  ==============================================  ========  ======  ======  ========
 42   before this change                              +10.5     0       +11.0   622
-43   written bits (``e37c5b5``), 65,692 cells         +11.8     0       +12.4   663
-44   prefetch registers from written words only       -43.1     -377.4  +11.3   721
+43   written bits (``e37c5b5``), 65,692 cells        +11.8     0       +12.4   663
+44   prefetch registers from written words only      -43.1     -377.4  +11.3   721
 45   as 44, repair area weight 20                    -24.5     -185.4  +12.0   867
 46   as 45, narrow-miss rounds on routed wires       -24.6     -93.1   +12.0   867
+47   run 43 with the input ECO                       +11.9     0       +12.4   663
 ===  ==============================================  ========  ======  ======  ========
 
 Run 44 failed on 23 endpoints of the return crossbar, on drain paths from
@@ -48,7 +49,7 @@ spend more area and took the router's steps for a narrow miss, and failed on
 crossbar's queue and read pointers. Each run rebuilt the top from synthesis,
 so every figure includes a new placement. Run 43 was rebuilt in a second build
 folder at ``e37c5b5`` with the same figures, and at ``43f10be`` synthesis
-gives the same netlist, so its database is the one signed off. The router
+gives the same netlist, so run 47 starts from its database. The router
 reported 0 violations and 0 unrouted nets in all five runs.
 
 Input ECO
