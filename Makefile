@@ -243,7 +243,7 @@ bench:
 # every part runs, so that the flow goes as far as it can when the bench fails,
 # and the top is synthesized in a make of its own, after the slice views exist.
 # The bench runs beside the flow, since it is mostly single-threaded simulation.
-CI_TARGETS := check-guard slice top early check-floorplan route check-route check-constraints check-supplies check-targets gds scan-shift reset-x flat-timing equiv
+CI_TARGETS := check-guard slice top early check-floorplan route check-route check-constraints check-supplies check-targets gds scan-shift reset-x reset-x-rtl flat-timing equiv
 
 ci:
 	@mkdir -p build/ci
@@ -261,7 +261,7 @@ ci:
 # One configuration runs at a time, since a whole run of the slice takes up to 34 GB, and each on SIGNOFF_JOBS cores.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_CONFIGS := nst_slice nst_top nst_slice_revb nst_top_revb
-SIGNOFF_SCRIPTS := check-route check-constraints check-supplies check-targets scan-shift reset-x flat-timing idle-power ir-drop equiv \
+SIGNOFF_SCRIPTS := check-route check-constraints check-supplies check-targets scan-shift reset-x reset-x-rtl flat-timing idle-power ir-drop equiv \
   revb-checks equiv-revb-slice handoff-reports
 
 signoff: gds views revb-slice revb-slice-views revb-top revb-views
