@@ -139,12 +139,15 @@ workload run. It counts 4 mW for each 256x64 or 128x64 macro and 7 mW for
 each 64x256 macro, because the macros have no power model, so every IR
 figure is an estimate.
 
-The sign-off command runs an IR check of its own, and draws 41.15 mW for each
-slice, the figure of its own power check on slice run 34, at one node in the
-slice's middle. On top run 42 it reads 1.71% on ``VDD`` and 1.39% on ``VSS``
-at those nodes, against the top's share of 2.0%, and 1.01% at the worst node
-outside the slices. With the slice's 0.41% the command's figures add up to
-2.12%, within 2.5%. Revision B's top reads the same.
+The sign-off command runs an IR check of its own. With a whole run of the
+slice in place, it draws that run's 41.15 mW for each slice at one node in the
+slice's middle, and on top run 42 it read 1.71% on ``VDD`` and 1.39% on
+``VSS`` at those nodes, against the top's share of 2.0%, and 1.01% at the
+worst node outside the slices. With the slice's 0.41% those figures add up to
+2.12%, within 2.5%. On top run 47 no whole slice run had judged the slice's
+GDS in the same build, so the command drew each slice by its Liberty view
+alone and read 1.01% on ``VDD`` and 1.02% on ``VSS``, at the prefetch buffer.
+That figure leaves out the slices' own power.
 
 The standard cells of the whole block draw 117.35 mW in the top's workload
 run at the typical corner and 11.11 mW when the block is idle. Idle power is
@@ -540,17 +543,23 @@ on run 34 ended SIGNOFF OPEN, with every check passed but the four that wait
 for its constraint audit (clocks, sdc, constrained and exceptions), which
 timed out. In a run of their own on four cores, with the two modes side by
 side, those four passed in 4 h 27 min, so every check of the slice has
-passed, though no single whole run has yet. On top run 42 every group but levels passed in a whole
-run that stopped at drc and in partial runs, among them the constraint
-audit, slack in both modes at every corner (+1.6 ps of setup and +10.9 ps of
-hold), IR drop (1.71 % against the top's share of 2.0 %), crossings,
-equivalence, LVS, mutants, gate-level simulation of the routed netlist (24
-of 24), and drc on its draw of 256 of the die's 1,280 windows. Both levels
-are proved equal to their RTL (``make equiv``). Revision B passed the
+passed, though no single whole run has yet.
+
+On top run 47 the command ran in partial runs only. Revision A's top passed
+design, bench, coverage, mutants (90 % and 80 %), gate-level runs, slack (48
+of 48, +13.6 ps of setup and +11.5 ps of hold), power, IR drop (1.02 % with
+the slices drawn by their Liberty views), size, structure, equivalence, rtl,
+crossings, placement, grid, lvs, macros, electrical, parasitics and corners.
+Its constraint audit, routing and drc had not finished at the end of the
+session, and last passed on top run 42. Both levels are
+proved equal to their RTL (``make equiv``). Revision B's slice passed the
 command's frozen, equivalence, bench, coverage, gate-level, mutant, layout,
-IR drop and slack checks in the slice, and equivalence, electrical, slack,
-the bench, the constraint audit, routing, gate-level runs, drc and mutants
-at the top, whose frozen check the command refuses because the ECO leaves
-the top unchanged. The runs are
-recorded in the sign-off records and in the ECO record.
-Every open item stands in the pending list with its best figure.
+IR drop and slack checks on run 34 with its ECO. Revision B's top passed
+design, bench, coverage, gate-level runs, power, IR drop, size, structure,
+equivalence, rtl, placement, crossings, grid, lvs, macros, electrical,
+parasitics, corners and slack (48 of 48, the figures of revision A) on run
+47, and its constraint audit, routing, drc and mutants were not run to the
+end on it. The runs are
+recorded in the sign-off records, the ECO record and the record of the
+predictor change. Every open item stands in the pending list with its best
+figure.

@@ -127,3 +127,41 @@ pass. The figures of the other runs are unchanged. The same builds, with the
 test run alone from random register and memory contents
 (``+verilator+rand+reset+2``), give the same verdicts.
 
+Sign-off on run 47
+------------------
+
+The sign-off command ran on run 47 at ``e4ac433`` in partial runs, beside
+each other on this machine (no whole run). Revision A's top::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed     (lines 99.836 %, branches 99.012 %)
+    PASS  mutants      2 of 2 items passed     (90 % and 80 %, 1 h 12 min, 30.4 GB)
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        48 of 48 items passed   (setup +13.6 ps, hold +11.5 ps)
+    PASS  ir           2 of 2 items passed     (1.0081 % VDD, 1.0157 % VSS)
+    OPEN  levels       0 of 1 items passed
+    OPEN  goals        2 of 3 items passed     (die_area_um2, listed)
+
+Size, structure, equivalence, rtl, crossings, placement, grid, lvs, macros,
+electrical, parasitics, corners, design and power passed as well. The
+constraint audit (clocks, sdc, constrained and exceptions), routing and drc
+were started at 14:38 beside the other runs and had not finished when the
+session had to land: by 16:47 the audit of func had run over an hour, and drc
+had drawn 98 of its 256 windows. They are not judged on run 47 here.
+
+The power and IR checks drew each slice by its Liberty view (43.65 mW for the
+whole top), because the slice's only report in the build folder came from a
+run of its power and IR checks alone, which judged no GDS. Run 42 read 1.71 %
+with the slice's whole-run report in place. ``make ir-drop``, which counts
+each slice's own activity, reads 1.05 % at the top and 1.40 % together.
+
+Revision B's top passed design, bench (16 of 16), coverage, gate-level runs,
+power and IR drop (1.0157 %), size, structure, equivalence, rtl and placement.
+Its first layout run was ended by the kernel for memory after 6 min 46 s,
+beside revision A's mutant proofs (30 GB), and the second, without the
+constraint audit and drc, passed crossings, grid, lvs, macros, electrical,
+parasitics, corners and slack (48 of 48, +13.6 ps of setup and +11.5 ps of
+hold, the same as revision A), with routing still running at the end. Its goals and record checks fail in
+partial runs, since such a run measures neither the die area nor the cells
+that the ECO changed, and ``runs/signoff.csv`` has no row for revision B's
+top. Revision B's top mutants were not run on this RTL.
