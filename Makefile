@@ -51,7 +51,7 @@ inputs_gplace = build/$(1)/pdn/$(1).odb constraints/$(1)_func.sdc $(flow_lib) fl
 inputs_place = build/$(1)/gplace/$(1).odb constraints/$(1)_func.sdc $(flow_lib) flow/$(1)/setup.tcl flow/$(1)/place.tcl
 inputs_clock = build/$(1)/place/$(1).odb constraints/$(1)_func.sdc $(flow_lib) flow/$(1)/setup.tcl flow/$(1)/clock.tcl
 inputs_groute = build/$(1)/clock/$(1).odb constraints/$(1)_func.sdc $(flow_lib) flow/$(1)/setup.tcl flow/$(1)/route.tcl
-inputs_route = build/$(1)/groute/$(1).odb constraints/$(1)_func.sdc $(flow_lib) flow/$(1)/setup.tcl flow/$(1)/route.tcl $(wildcard flow/$(1)/input_eco.tcl)
+inputs_route = build/$(1)/groute/$(1).odb constraints/$(1)_func.sdc $(flow_lib) flow/$(1)/setup.tcl flow/$(1)/route.tcl $(wildcard flow/$(1)/input_eco.tcl flow/$(1)/clock_eco.tcl)
 inputs_abstract = build/$(1)/$(SLICE_VIEW_STAGE)/$(1).odb build/$(1)/place/$(1).odb constraints/$(1)_func.sdc $(flow_lib) flow/$(1)/setup.tcl flow/$(1)/abstract.tcl
 
 define stage_digest

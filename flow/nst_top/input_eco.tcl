@@ -29,7 +29,9 @@ proc input_buffers {register} {
   return $buffers
 }
 
-proc input_eco_step {registers} {
+# one incremental round on the routed database: the input buffers above, and
+# the clock moves of clock_eco.tcl
+proc route_eco_step {registers clock_registers} {
   global fill_cells
   set block [ord::get_db_block]
   set dir [stage_dir route]
@@ -48,6 +50,8 @@ proc input_eco_step {registers} {
   }
   if {$resized == 0} { error "input ECO: no buffer was resized" }
   puts "input ECO: $resized buffers resized on [llength $registers] fill inputs"
+  set moved [clock_eco_edits $clock_registers]
+  puts "clock ECO: $moved registers moved"
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc [clear_report [file join $dir drc.rpt]] -verbose 1
