@@ -13,9 +13,10 @@ specification, section Top ports.
 
 Every figure below names the run of the run table, or the check, that made
 it. The slice's figures are those of slice run 34. The top's are those of top
-run 47, which was built from the RTL with the predictor's written bits and
-whose route stage ends with an ECO on five L1 fill inputs (the run record
-Predictor emptied by the core reset), unless a figure names an earlier run. The SRAM macros have timing views for the typical
+run 48, which was built from the RTL with the predictor's written bits and
+whose route stage ends with an ECO on five L1 fill inputs and on the clock
+pins of three L1 port registers (the run record Predictor emptied by the core
+reset), unless a figure names an earlier run. The SRAM macros have timing views for the typical
 corner only, derated by 10% at every corner, and no power model. Every
 timing, power and IR figure therefore rests on those models and is an
 estimate until characterized views replace them. The block is not signed off
@@ -33,7 +34,7 @@ is wide.
 ==============  ======================  ======================  ============
 level           die                     core                    run
 ==============  ======================  ======================  ============
-``nst_top``     317.736 x 396.900 um    315.576 x 394.740 um    top run 47
+``nst_top``     317.736 x 396.900 um    315.576 x 394.740 um    top run 48
                 (126,107 um2)
 ``nst_slice``   119.880 x 145.800 um    117.720 x 143.640 um    slice run 34
                 (17,478.5 um2)
@@ -44,7 +45,7 @@ is larger than the specification's goal of 107,000 um2, because the 2,048
 response wires between the staging lines and the port registers need the
 60 um column. A column of 33 um overflowed global routing in every floorplan
 that was tried (top runs 18, 39 and 40). The top's own cells therefore fill
-little of its area. On top run 47 they cover 15,699.7 um2, 6.4% of them are
+little of its area. On top run 48 they cover 15,699.4 um2, 6.4% of them are
 SLVT cells, and the top's own utilization is 26.7% at the start and 36.2%
 routed, against a target of 60% that stands in the pending list
 (``make check-targets``).
@@ -121,7 +122,7 @@ through the top's grid, so the two levels split the limit into shares of 0.5%
 for the slice and 2.0% for the top. ``make ir-drop`` judges each level against
 its share and fails as well when the two levels together exceed 2.5% on
 either rail (verdict ``ir_drop_sum``). The figures below are those of
-``make ir-drop`` on slice run 34 and top run 47.
+``make ir-drop`` on slice run 34 and top run 48.
 
 ==============  ======  ===========================  ===========================
 level           share   worst drop on ``VDD``        worst drop on ``VSS``
@@ -144,15 +145,15 @@ slice in place, it draws that run's 41.15 mW for each slice at one node in the
 slice's middle, and on top run 42 it read 1.71% on ``VDD`` and 1.39% on
 ``VSS`` at those nodes, against the top's share of 2.0%, and 1.01% at the
 worst node outside the slices. With the slice's 0.41% those figures add up to
-2.12%, within 2.5%. On top run 47 no whole slice run had judged the slice's
+2.12%, within 2.5%. On top run 48 no whole slice run had judged the slice's
 GDS in the same build, so the command drew each slice by its Liberty view
 alone and read 1.01% on ``VDD`` and 1.02% on ``VSS``, at the prefetch buffer.
 That figure leaves out the slices' own power.
 
-The standard cells of the whole block draw 117.35 mW in the top's workload
-run at the typical corner and 11.11 mW when the block is idle. Idle power is
+The standard cells of the whole block draw 117.34 mW in the top's workload
+run at the typical corner and 11.10 mW when the block is idle. Idle power is
 thus 9.5% of full load, within the specification's limit of 15%
-(``make idle-power``, top run 47).
+(``make idle-power``, top run 48).
 
 Clocks
 ------
@@ -175,22 +176,22 @@ insertion delay, which the slice's timing views carry, and the Liberty views
 of each level carry the level's own insertion delay in every clock arc.
 
 =============================================  ==================  ==================
-figure at the slow corner                      slice, run 34       top, run 47
+figure at the slow corner                      slice, run 34       top, run 48
 =============================================  ==================  ==================
 ``clk`` insertion, mean register arrival       360.5 ps (355.0     735.3 ps (716.5
-                                               to 368.9 ps)        to 783.5 ps)
+                                               to 368.9 ps)        to 773.8 ps)
 ``clk`` mean arrival at the memories           ..                  742.2 ps
 ``clk`` arrival at the slices' clock pins      ..                  731.5 ps (718.2
                                                                    to 742.1 ps)
 ``ring_clk`` insertion, mean register arrival  133.9 ps            515.3 ps (497.1
                                                                    to 516.7 ps)
-``clk`` skew of the level alone                13.9 ps             67.0 ps
+``clk`` skew of the level alone                13.9 ps             57.3 ps
 ``ring_clk`` skew of the level alone           ..                  32.5 ps
-``clk`` skew across both levels, slow / fast   ..                  67.0 / 34.2 ps
+``clk`` skew across both levels, slow / fast   ..                  57.3 / 34.2 ps
 =============================================  ==================  ==================
 
 The slice's insertion figures are those of its timing views. The top's come
-from the route stage of top run 47. Its register arrivals cover the top's own
+from the route stage of top run 48. Its register arrivals cover the top's own
 registers, and its skew over all sinks counts the slices' trees from their
 views. The skew across both levels is that of ``make flat-timing``, against
 the specification's limit of 120 ps. The port budgets below count from the
@@ -271,7 +272,7 @@ top chains  flops             slice chains          ``ring_clk`` chain
 Every other chain is on ``clk``.
 
 The chains hold 63 to 732 flops each (``make scan-shift`` on slice run 34 and
-top run 47: 692 to 693 on the slices' ``clk`` chains, 68 on their ring chains,
+top run 48: 692 to 693 on the slices' ``clk`` chains, 68 on their ring chains,
 741 to 742 on the top's ``clk`` chains and 63 on its ring chain), so one load
 takes 742 shift cycles. The check traces every chain
 of the routed netlists against this numbering and shifts a pattern through
@@ -315,7 +316,7 @@ pin by one period of its own clock (952 ps and 5 ns), with no hold check.
 The levels meet their constraints with the following slack.
 
 =================================================  ==================  ==============
-figure                                             slice, run 34       top, run 47
+figure                                             slice, run 34       top, run 48
 =================================================  ==================  ==============
 setup, slow corner, functional mode                +22.0 ps            +11.9 ps
 hold, fast corner, functional mode                 +6.7 ps             +12.4 ps
@@ -323,7 +324,7 @@ setup, fast corner, functional mode                +244.0 ps           +196.1 ps
 hold, slow corner, functional mode                 +20.4 ps            +28.4 ps
 setup, slow corner, shift mode                     +204.4 ps           ..
 hold, fast corner, shift mode                      +6.7 ps             ..
-setup across both levels, functional mode, slow    ..                  +6.1 ps
+setup across both levels, functional mode, slow    ..                  +6.8 ps
 setup across both levels, shift mode, slow         ..                  +204.4 ps
 hold across both levels, both modes, fast          ..                  +6.7 ps
 =================================================  ==================  ==============
@@ -334,7 +335,7 @@ the slice's shift-mode figures from the flow's timing of the routed slice in
 All of them are estimates, because they rest on the typical-only SRAM views.
 
 The worst setup across both levels runs from ``l1_fill_data[333]`` into
-``u_l1_if`` (+6.1 ps). The input delays count from the clock's mean arrival,
+``u_l1_if`` (+6.8 ps). The input delays count from the clock's mean arrival,
 which flat timing takes over the slices' registers too (737.9 ps at its
 reference register), so the L1 inputs hold less slack across both levels
 than in the top alone. The worst hold across both levels is the slice's own
@@ -345,8 +346,12 @@ takes the mean clock arrival from its own extraction. On top run 43 it read
 ``l1_fill_data[371]`` at -3.3 ps and four more fill inputs under 10 ps. The
 top's route stage therefore ends with an ECO on the routed database that
 takes the buffer chains of those five inputs from BUFx2 to BUFx4f (19 cells),
-and the command reads run 47 at +13.6 ps of setup and +11.5 ps of hold over
-both modes and every corner.
+and the command reads run 48 at +13.4 ps of setup and +11.5 ps of hold over
+both modes and every corner. The same route stage takes three L1 port
+registers off the single-sink leaf buffers that their clock gate's tree gave
+them, so that the clock reaches every port register within 5% of the period
+of the mean arrival, as the command's clocks check asks (39.2 ps against
+47.6 ps on run 48).
 
 Views
 ~~~~~
@@ -380,7 +385,7 @@ built with.
 Both levels are proved equal from the RTL to the routed netlist
 (``make equiv``). The routed netlist of each level is proved equal to its
 synthesized netlist, and the synthesized netlist to the RTL. The top's second
-step holds for top run 47 from any power-up state (the run record Equivalence
+step holds for top run 48 from any power-up state (the run record Equivalence
 of the top with the RTL, section Results).
 
 ``make revb-views`` writes the views of revision B in the same form, with a
@@ -493,8 +498,8 @@ interface specification, section Intake stall.
      - pins and obstructions identical, 63 of 458 arcs differ at SS
        (``make revb-slice-views``)
    * - top layout
-     - top run 47
-     - top run 47, unchanged
+     - top run 48
+     - top run 48, unchanged
    * - top alone, setup and hold
      - +11.9 ps and +12.4 ps
      - +11.9 ps and +12.4 ps on revision B's slice views, and +160.0 ps of
@@ -523,7 +528,7 @@ less. The setup of the ``fill_valid`` input rose by 39.8 ps at SS (25.8 ps at
 FF), because the fill-pending bit that it sets now feeds the stall. The
 minimum period arc of the clock rose by 22.3 ps at TT and 18.5 ps at FF, and
 the insertion delays moved by at most 0.1 ps. The top keeps its figures of
-run 47 on these views, so the paths into ``fill_valid`` keep at least
+run 48 on these views, so the paths into ``fill_valid`` keep at least
 +11.9 ps.
 
 ``make revb-checks`` runs the six checks of revision A on revision B's slice
@@ -545,21 +550,24 @@ timed out. In a run of their own on four cores, with the two modes side by
 side, those four passed in 4 h 27 min, so every check of the slice has
 passed, though no single whole run has yet.
 
-On top run 47 the command ran in partial runs only. Revision A's top passed
-design, bench, coverage, mutants (90 % and 80 %), gate-level runs, slack (48
-of 48, +13.6 ps of setup and +11.5 ps of hold), power, IR drop (1.02 % with
-the slices drawn by their Liberty views), size, structure, equivalence, rtl,
-crossings, placement, grid, lvs, macros, electrical, parasitics and corners.
-Its constraint audit, routing and drc had not finished at the end of the
-session, and last passed on top run 42. Both levels are
-proved equal to their RTL (``make equiv``). Revision B's slice passed the
-command's frozen, equivalence, bench, coverage, gate-level, mutant, layout,
-IR drop and slack checks on run 34 with its ECO. Revision B's top passed
-design, bench, coverage, gate-level runs, power, IR drop, size, structure,
-equivalence, rtl, placement, crossings, grid, lvs, macros, electrical,
-parasitics, corners and slack (48 of 48, the figures of revision A) on run
-47, and its constraint audit, routing, drc and mutants were not run to the
-end on it. The runs are
+On top run 48 (run 47 with the clock ECO of three L1 port registers) the
+command ran in partial runs only. Revision A's top passed size, structure,
+equivalence, crossings, placement, grid, lvs, gate-level runs, parasitics,
+electrical, slack (48 of 48, +13.4 ps of setup and +11.5 ps of hold),
+corners, macros, power, IR drop (1.01 % on ``VDD`` and 1.02 % on ``VSS``,
+with each slice drawn by its Liberty view), routing, drc (256 of the die's
+1,280 windows) and the four checks of the constraint audit (clocks, sdc,
+constrained and exceptions; port skew 39.2 ps against 47.6 ps at the slow
+corner). Its RTL groups (design, bench, coverage, mutants and rtl) passed on
+the unchanged RTL and bench. On run 47 its constraint audit had failed the
+clocks check on the port skew of three L1 port registers, which the clock
+ECO answers. Both levels are proved equal to their RTL (``make equiv``).
+Revision B's slice passed the command's frozen, equivalence, bench,
+coverage, gate-level, mutant, layout, IR drop and slack checks on run 34
+with its ECO. Revision B's top passed mutants on its RTL, and slack (48 of
+48, +13.4 ps of setup and +11.5 ps of hold), electrical, parasitics,
+corners and the constraint audit on run 48; its other layout groups passed
+on run 47. The runs are
 recorded in the sign-off records, the ECO record and the record of the
 predictor change. Every open item stands in the pending list with its best
 figure.

@@ -37,6 +37,7 @@ run  change                                          setup     TNS     hold    o
 45   as 44, repair area weight 20                    -24.5     -185.4  +12.0   867
 46   as 45, narrow-miss rounds on routed wires       -24.6     -93.1   +12.0   867
 47   run 43 with the input ECO                       +11.9     0       +12.4   663
+48   run 47 with the clock ECO                       +11.9     0       +12.4   663
 ===  ==============================================  ========  ======  ======  ========
 
 Run 44 failed on 23 endpoints of the return crossbar, on drain paths from
@@ -74,6 +75,45 @@ The top's route stage now ends with a scripted ECO on the routed database
 their chains to BUFx4f of the same threshold voltage (19 cells), legalizes,
 and routes the changed nets again. The flow's figures stayed at +11.9 ps of
 setup and +12.4 ps of hold, with 0 router violations and 0 unrouted nets.
+
+Clock ECO
+---------
+
+The sign-off command's constraint audit on run 47 (both revisions, commit
+``6ac6029``) failed one item of its clocks check::
+
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk: 0.052969 ns (at most 0.0476), u_l1_if.fill_index_q[5]$_DFFE_PP_/CLK at 0.7505, mean 0.6976; 3 of 3288 port registers over
+
+The command holds the clock arrival at every register on a port path within
+5% of the period (47.6 ps) of their mean. A timing session of the project's
+own on the routed top (slow corner, the route stage's extraction) found the
+three registers over it: ``fill_index_q[5]``, ``fill_line_q[0]`` and
+``fill_line_q[1]`` of ``u_l1_if``, at 49.1 to 52.1 ps after the mean of the
+top's port registers. They capture ``l1_fill_tag``. All three sit behind the
+clock gate ``u_l1_if.clockgate$_2`` at (81, 87) um, which clocks five
+registers: two 100 um to the north and these three 93 um to the east. The tree
+under the gate gave each of the three a leaf buffer of its own, the fifth
+buffer behind the gate. On run 42 the command had read 29.1 ps of port skew;
+run 43 was rebuilt from synthesis with the written bits, with a placement
+and a tree of its own, and runs 47 and 48 keep them.
+
+The route stage's ECO round now also moves each of the three from its leaf
+buffer to the net that fed it and removes the buffer, in the same incremental
+route as the input ECO (``flow/nst_top/clock_eco.tcl``, commit ``8d49346``).
+This is run 48. In the flow's extraction the three clock pins moved from 780.5
+to 783.5 ps to 746.8 to 747.1 ps, the top's register latency now spans 716.5
+to 773.8 ps (57.3 ps of skew, against 67.0 ps), and setup (+11.9 ps) and hold
+(+12.4 ps) are unchanged. The router reported 0 violations and 0 unrouted
+nets. Every path through the three registers keeps at least +58.7 ps of
+setup and +18.9 ps of hold.
+
+The project's own checks all pass on run 48 at ``8d49346``: flat timing
+(+6.8 ps of setup and +6.7 ps of hold, 57.3 and 34.2 ps of skew), the
+equivalence proofs of both levels, scan shift, reset from unknown with
+traffic, idle power (9.5%), IR drop (1.05% at the top, 1.40% together), the
+floorplan, routing, constraint, supply and target checks, and the six checks
+of revision B (``make revb-checks``).
 
 Tests
 -----
@@ -126,6 +166,41 @@ at cycle 3,299 (15 of 16 items passed), and with written bits all 16 items
 pass. The figures of the other runs are unchanged. The same builds, with the
 test run alone from random register and memory contents
 (``+verilator+rand+reset+2``), give the same verdicts.
+
+Sign-off on run 48
+------------------
+
+The sign-off command ran on run 48 at ``8d49346`` in partial runs, beside
+each other on this machine (no whole run). Revision A's top::
+
+    PASS  size, structure, equiv, crossings, placement, grid, lvs, macros
+    PASS  gatesim      24 of 24 items passed
+    PASS  parasitics, electrical, corners
+    PASS  slack        48 of 48 items passed   (setup +13.4 ps, hold +11.5 ps)
+    PASS  power        4 of 4 items passed     (43.64 mW, slices by their Liberty views)
+    PASS  ir           2 of 2 items passed     (1.0081 % VDD, 1.0157 % VSS)
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed     (256 of 1,280 windows, 1 h 37 min, -j 5)
+    PASS  clocks       16 of 16 items passed   (port skew 39.2 ps, at most 47.6)
+    PASS  sdc, constrained, exceptions         (audit 2 h 01 min, -j 2)
+
+The port skew's worst register is now ``u_l1_if.fill_slot_q[1]`` at
++39.2 ps in func at the slow corner, with 0 of 3,288 port registers over.
+Revision B's top passed slack (48 of 48, +13.4 ps and +11.5 ps),
+electrical, parasitics, corners and the four audit checks (the same port
+skew) on run 48, and mutants on its RTL at ``6ac6029`` (90 % and 80 %, 27
+of 30 and 16 of 20, the seven survivors of revision A's draw, 1 h 25 min,
+30.4 GB). Revision A's RTL groups (design, bench, coverage, mutants, rtl)
+passed at ``e4ac433`` on the same RTL and bench, as recorded below.
+
+On run 47 at ``6ac6029`` routing (6 of 6) and drc (3 of 3) passed at both
+revisions, and the constraint audit failed clocks at both (section Clock
+ECO). A whole run of the slice, started beside the top's audit at
+``6ac6029`` (patience 5, four cores), was ended by the kernel for memory
+after 42 minutes, when its main process held 26.5 GB beside its two audits
+(7.5 and 5.4 GB); the top's first audit run, in the same minute, was ended
+with it and was run again. Revision A's routing and drc run was also ended
+once for memory, 5 minutes in, beside the slice's run.
 
 Sign-off on run 47
 ------------------

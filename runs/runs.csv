@@ -46,3 +46,4 @@ run,level,netlist,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,core_ar
 45,nst_top,as run 44 with the top's repair area weight at 20,route,-0.0245,-0.1854,0.0120,867,0,15978.5,124570.5,72.2,7.8,predictor_reset.rst
 46,nst_top,as run 45 with the narrow-miss rounds on routed wires,route,-0.0246,-0.0931,0.0120,867,0,15979.8,124570.5,72.2,7.8,predictor_reset.rst
 47,nst_top,run 43 with the input ECO of five L1 fill inputs (19 buffers upsized),route,0.0119,0.000,0.0124,663,0,15699.7,124570.5,72.0,6.4,predictor_reset.rst
+48,nst_top,run 47 with the clock ECO of three L1 port registers (3 leaf buffers removed),route,0.0119,0.000,0.0124,663,0,15699.4,124570.5,72.0,6.4,predictor_reset.rst
