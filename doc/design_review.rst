@@ -31,9 +31,10 @@ specification now carry. No target was eased.
      - Six staging lines, each held 6 + w cycles, carry at most 0.86 fill per
        cycle with one waiter per line and 0.6 with three.
      - high
-     - Drain records reach the port choice with no extra top register, so a
-       line is held about 4 + w cycles. Staging grew to eight lines, and to
-       16 after R-2.
+     - Drain records reach the port choice with no extra top register. A
+       line with w waiters is held 7 + w cycles without contention, and the
+       lines of one burst wait for each other (design plan, section Fill and
+       staging count). Staging grew to eight lines, and to 16 after R-2.
      - ``test=workload``, ``FIGURE fill_per_cycle``.
    * - DR-3
      - A west strip of 8 to 20 um cannot hold the port registers (1,652 um2

@@ -240,10 +240,11 @@ At the slow corner the least slack is 45.6 ps, at the response valid register
 of port 0. ``l1_fill_ready`` selects one of two ready registers (131.2 and
 140.2 ps) by a third that can miss the edge (-50.6 ps), so it is 0 once both
 ready registers are. ``trv<p>_req_ready`` rises at most 8 cycles of ``clk``
-after ``rst_n`` rises. The ring ports ignore ``ring_in`` while
-``ring_rst_n`` is low and at the first six ``ring_clk`` edges after it rises,
-and hold ``ring_out_valid`` at 0 from the second ``ring_clk`` edge after
-``ring_rst_n`` falls until six edges after it rises.
+after ``rst_n`` rises. The ring ports hold ``ring_out_valid`` at 0 from the
+second ``ring_clk`` edge after ``ring_rst_n`` falls until six edges after it
+rises. They ignore ``ring_in`` while ``ring_rst_n`` is low and at the first
+five ``ring_clk`` edges after it rises, and may ignore it at the sixth, so the
+first frame must start at the seventh edge or later.
 
 In test mode (``test_mode`` = 1) both resets reach the registers straight
 from the pins. The tester must hold both resets released while the chains

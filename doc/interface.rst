@@ -181,9 +181,11 @@ rises.
 Every slice leaves reset in the same cycle as the top. The synchronized core
 reset opens every functional clock gate, so a slice whose clock was stopped is
 reset too. While ``ring_rst_n`` is low, and at the first six rising edges of
-``ring_clk`` after it rises, ``ring_in`` bytes are ignored and
-``ring_out_valid`` is 0. ``ring_out_valid`` is 0 from the second rising edge of
-``ring_clk`` after ``ring_rst_n`` falls.
+``ring_clk`` after it rises, ``ring_out_valid`` is 0. ``ring_in`` bytes are
+ignored while ``ring_rst_n`` is low and at the first five of these edges, and
+may be ignored at the sixth, so the first frame must start at the seventh edge
+or later. ``ring_out_valid`` is 0 from the second rising edge of ``ring_clk``
+after ``ring_rst_n`` falls.
 
 Latency and throughput
 ----------------------
@@ -194,11 +196,9 @@ was accepted, and a request that misses gives ``l1_req_valid`` for its burst
 no later than 9 cycles after its acceptance.
 
 The block accepts one request per slice per cycle when the four ports send to
-four different slices. A fill line holds its staging line for about 4 + w
-cycles, where w is its number of waiters, so eight staging lines take just
-under one fill line per cycle when each line has up to four waiters spread
-over the ports and the ports take their responses. The top testbench's
-``workload`` test, whose lines have one to four waiters, measures 0.922 to
+four different slices. It takes just under one fill line per cycle when each
+line has up to four waiters spread over the ports and the ports take their
+responses. The top testbench's ``workload`` test, whose lines have one to four waiters, measures 0.922 to
 0.983 lines per cycle over seeds 1 to 40 at commit ``e37c5b5`` (0.951 on seed
 1).
 
