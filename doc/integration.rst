@@ -565,10 +565,12 @@ clocks check on the port skew of three L1 port registers, which the clock
 ECO answers. Both levels are proved equal to their RTL (``make equiv``).
 Revision B's slice passed the command's frozen, equivalence, bench,
 coverage, gate-level, mutant, layout, IR drop and slack checks on run 34
-with its ECO. Revision B's top passed mutants on its RTL, and slack (48 of
-48, +13.4 ps of setup and +11.5 ps of hold), electrical, parasitics,
-corners and the constraint audit on run 48; its other layout groups passed
-on run 47. The runs are
-recorded in the sign-off records, the ECO record and the record of the
-predictor change. Every open item stands in the pending list with its best
+with its ECO. Revision B's top passed mutants on its RTL, and every group
+that reads the layout on run 48: size, structure, equivalence, crossings,
+placement, grid, lvs, macros, gate-level runs, power, IR drop (the figures of
+revision A), routing, drc, slack (48 of 48, +13.4 ps of setup and +11.5 ps of
+hold), electrical, parasitics, corners and the constraint audit. Its frozen
+check can't run, because the command refuses a start equal to the final
+layout. The runs are recorded in the sign-off records, the ECO record and
+the record of the predictor change. Every open item stands in the pending list with its best
 figure.

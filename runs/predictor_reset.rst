@@ -190,7 +190,16 @@ Revision B's top passed slack (48 of 48, +13.4 ps and +11.5 ps),
 electrical, parasitics, corners and the four audit checks (the same port
 skew) on run 48, and mutants on its RTL at ``6ac6029`` (90 % and 80 %, 27
 of 30 and 16 of 20, the seven survivors of revision A's draw, 1 h 25 min,
-30.4 GB). Revision A's RTL groups (design, bench, coverage, mutants, rtl)
+30.4 GB). Its other layout groups ran on run 48 at ``36467bd``, beside a
+whole run of the slice (record *Whole sign-off run of the slice and the top's
+groups*)::
+
+    PASS  size, structure, equiv, crossings, placement, grid, lvs, macros
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        4 of 4 items passed     (43.64 mW, slices by their Liberty views)
+    PASS  ir           2 of 2 items passed     (1.0081 % VDD, 1.0157 % VSS)
+    PASS  routing      6 of 6 items passed     (these 12 groups: 51 min, -j 4, 18.3 GB)
+    PASS  drc          3 of 3 items passed     (256 of 1,280 windows, 1 h 41 min, -j 5, 7.9 GB) Revision A's RTL groups (design, bench, coverage, mutants, rtl)
 passed at ``e4ac433`` on the same RTL and bench, as recorded below.
 
 On run 47 at ``6ac6029`` routing (6 of 6) and drc (3 of 3) passed at both
