@@ -199,8 +199,10 @@ groups*)::
     PASS  power        4 of 4 items passed     (43.64 mW, slices by their Liberty views)
     PASS  ir           2 of 2 items passed     (1.0081 % VDD, 1.0157 % VSS)
     PASS  routing      6 of 6 items passed     (these 12 groups: 51 min, -j 4, 18.3 GB)
-    PASS  drc          3 of 3 items passed     (256 of 1,280 windows, 1 h 41 min, -j 5, 7.9 GB) Revision A's RTL groups (design, bench, coverage, mutants, rtl)
-passed at ``e4ac433`` on the same RTL and bench, as recorded below.
+    PASS  drc          3 of 3 items passed     (256 of 1,280 windows, 1 h 41 min, -j 5, 7.9 GB)
+
+Revision A's RTL groups (design, bench, coverage, mutants, rtl) passed at
+``e4ac433`` on the same RTL and bench, as recorded below.
 
 On run 47 at ``6ac6029`` routing (6 of 6) and drc (3 of 3) passed at both
 revisions, and the constraint audit failed clocks at both (section Clock
