@@ -6,8 +6,10 @@ nst_slice,bench_slice_age_pops_epoch1,19
 nst_slice,bench_slice_age_pops_epoch7,70
 nst_slice,bench_slice_burst_latency,3
 nst_slice,bench_slice_fill_bank_floor,0
+nst_slice,bench_slice_fill_empty_bank_cycles,374
 nst_slice,bench_slice_fill_wait_cycles,0
 nst_slice,bench_slice_intake_per_cycle,0.949
+nst_slice,bench_slice_waiter_floor,1
 nst_slice,cell_area_um2,9219.09
 nst_slice,core_area_um2,16909.3
 nst_slice,die_area_um2,17478.5

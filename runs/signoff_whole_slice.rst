@@ -34,6 +34,29 @@ top's levels check does not take this run::
 
 The slice's bench passed on the new RTL (16 of 16 items, both revisions).
 
+Slice, whole run at 36467bd
+---------------------------
+
+A whole run on slice run 34 at commit ``36467bd`` (four cores, patience 5,
+``--record``) took 6 h 01 min. Partial runs of revision B's top ran beside
+it for about 2 h 30 min, and the machine had 28 GB of swap, into which about
+17 GB of the run's idle main process went while the audits ran. It ended::
+
+    SIGNOFF FAIL nst_slice (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions
+    ERROR clocks       0 of 1 items passed, 21661 s
+            error run: openroad had not finished after 300 minutes (patience = 3 triples every time-out)
+
+The 24 groups passed: lock, size, design, placement, structure, grid, lvs,
+power, routing, macros, crossings, bench (16 of 16), equiv, coverage, ir,
+rtl, drc, gatesim (24 of 24), mutants, electrical, parasitics, slack (36 of
+36, +27.9 ps setup, +6.7 ps hold), corners and goals. The audits of func and
+shift at the slow corner started about an hour into the run, side by side,
+and the one of func was still running at its time-out. The run wrote the
+slice's figures to ``runs/signoff.csv``. An earlier start of the same run,
+alone on the machine without swap, was ended by the kernel for memory after
+28 minutes, when its main process held 26.8 GB beside a mutant proof, timing
+runs and drc windows.
+
 Top, groups in runs of their own
 --------------------------------
 
