@@ -1,6 +1,6 @@
 include = "signoff/nst_slice.limits.toml"
 design = "designs/nst_slice_revb.json"
-patience = 5
+patience = 6
 
 [files]
 synth = "build/revb/nst_slice/synth/synth.v"
