@@ -142,13 +142,11 @@ figure is an estimate.
 
 The sign-off command runs an IR check of its own. With a whole run of the
 slice in place, it draws that run's 41.15 mW for each slice at one node in the
-slice's middle, and on top run 42 it read 1.71% on ``VDD`` and 1.39% on
-``VSS`` at those nodes, against the top's share of 2.0%, and 1.01% at the
-worst node outside the slices. With the slice's 0.41% those figures add up to
-2.12%, within 2.5%. On top run 48 no whole slice run had judged the slice's
-GDS in the same build, so the command drew each slice by its Liberty view
-alone and read 1.01% on ``VDD`` and 1.02% on ``VSS``, at the prefetch buffer.
-That figure leaves out the slices' own power.
+slice's middle. On top run 48 it read 1.71% on ``VDD`` and 1.39% on ``VSS``
+at those nodes, against the top's share of 2.0%. With the slice's 0.41% those
+figures add up to 2.12%, within 2.5%. Drawn by the slices' Liberty views
+alone, which leaves out the slices' own power, the same top read 1.01% on
+``VDD`` and 1.02% on ``VSS``, at the prefetch buffer.
 
 The standard cells of the whole block draw 117.34 mW in the top's workload
 run at the typical corner and 11.10 mW when the block is idle. Idle power is
@@ -544,12 +542,11 @@ sign-off command's figures of revision B are given under `Status`_.
 Status
 ------
 
-The block is not signed off. The slice's whole run of the sign-off command
-on run 34 ended SIGNOFF OPEN, with every check passed but the four that wait
-for its constraint audit (clocks, sdc, constrained and exceptions), which
-timed out. In a run of their own on four cores, with the two modes side by
-side, those four passed in 4 h 27 min, so every check of the slice has
-passed, though no single whole run has yet.
+The block is not signed off. Revision A's slice passed a whole run of the
+sign-off command on run 34 (SIGNOFF PASS, 28 groups, 3 h 53 min on four
+cores), with slack of +27.9 ps for setup and +6.7 ps for hold, 41.15 mW and
+an IR drop of 0.41 %. Revision B's slice has passed every group in partial
+runs but has had no whole run.
 
 On top run 48 (run 47 with the clock ECO of three L1 port registers) the
 command ran in partial runs only. Revision A's top passed size, structure,
@@ -560,7 +557,9 @@ with each slice drawn by its Liberty view), routing, drc (256 of the die's
 1,280 windows) and the four checks of the constraint audit (clocks, sdc,
 constrained and exceptions; port skew 39.2 ps against 47.6 ps at the slow
 corner). Its RTL groups (design, bench, coverage, mutants and rtl) passed on
-the unchanged RTL and bench. On run 47 its constraint audit had failed the
+the unchanged RTL and bench. After the slice's whole run, its levels check
+passed, and power and IR drop passed again with each slice at its own run's
+41.15 mW (208.24 mW in all, 1.71 % on ``VDD`` and 1.39 % on ``VSS``). On run 47 its constraint audit had failed the
 clocks check on the port skew of three L1 port registers, which the clock
 ECO answers. Both levels are proved equal to their RTL (``make equiv``).
 Revision B's slice passed the command's frozen, equivalence, bench,

@@ -57,6 +57,70 @@ alone on the machine without swap, was ended by the kernel for memory after
 28 minutes, when its main process held 26.8 GB beside a mutant proof, timing
 runs and drc windows.
 
+Slice, whole run at 2593d30
+---------------------------
+
+The same layout (slice run 34, rebuilt by ``make`` on a new machine from the
+same synthesized netlist, SHA-256 ``bf7c2f019e55``, with run 34's routed
+slack) ran again at commit ``2593d30`` with patience 6, so that each tool may
+run for 360 minutes, on four cores with ``--record``. Nothing else ran on the
+machine from the start of the constraint audit to the end, and the machine
+had 28 GB of swap, of which none was used. The run took 3 h 53 min and
+27.7 GB at most, and ended::
+
+    PASS  constrained  19 of 19 items passed, 13925 s
+    PASS  clocks       16 of 16 items passed, 13926 s
+    PASS  exceptions   3 of 3 items passed, 13926 s
+    PASS  sdc          21 of 21 items passed, 13926 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS nst_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other 24 groups passed as in the run at ``36467bd``, with bench 16 of
+16, gatesim 24 of 24, slack 36 of 36 (+27.9 ps of setup, +6.7 ps of hold),
+coverage 99.6 % of lines and 98.8 % of branches, mutants 93.3 % and 80.0 %,
+power 41.15 mW and IR drop 0.41 %. Port skew is 10.3 ps at the port
+registers of ``clk``, and the audit found 12 exceptions over 1,466 of 42,372
+timed endpoints.
+
+========================  ==================  ==================
+step                      run at 36467bd      run at 2593d30
+========================  ==================  ==================
+audits started            about 1 h in        28 min in
+other groups done         after 1 h 01 min    after 52 min
+audit of func at SS       over 300 min        3 h 00 min
+audit of shift at SS      not recorded        3 h 24 min
+whole run                 6 h 01 min, FAIL    3 h 53 min, PASS
+========================  ==================  ==================
+
+The audits took about as long as in the run of their own at ``31ff48a``
+(3 h 31 min and 4 h 01 min). In the run at ``36467bd`` partial runs of the
+top of 18.3 GB ran beside them for about 2 h 30 min, and about 17 GB of the
+idle main process went to swap. That load is the only difference seen
+between the two runs, so it is the likely cause of the time-out, though the
+run at ``36467bd`` was not repeated to show it. The top's levels check
+passed on this run at revision A (``signoff run signoff/nst_top.toml --only
+levels``, 28 s).
+
+Top, levels, power and IR drop at 2593d30
+-----------------------------------------
+
+With that report in place, revision A's top (run 48) ran the levels check
+and then power and IR drop in partial runs::
+
+    PASS  levels       1 of 1 items passed, 28 s
+    PASS  power        4 of 4 items passed, 1096 s
+            note: each nst_slice counts with the 41.15 mW of its own run
+    PASS  ir           2 of 2 items passed, 1737 s
+    drop/VDD 1.7086 % (at most 2), 12 mV at u_slice2 (123.06, 320.197)
+    drop/VSS 1.39 % (at most 2), 9.73 mV at u_slice3 (254.724, 319.813)
+
+The top draws 208.24 mW in all. The IR figures equal those that run 42 gave
+with the slice's own power, at the same two nodes in the slices' middles,
+where the command draws each slice's power. The first
+levels run failed only on the pending row that it had made stale, which
+now names revision B's top alone.
+
 Top, groups in runs of their own
 --------------------------------
 
