@@ -546,7 +546,8 @@ The block is not signed off. Revision A's slice passed a whole run of the
 sign-off command on run 34 (SIGNOFF PASS, 28 groups, 3 h 53 min on four
 cores), with slack of +27.9 ps for setup and +6.7 ps for hold, 41.15 mW and
 an IR drop of 0.41 %. Revision B's slice has passed every group in partial
-runs but has had no whole run.
+runs. Its whole run at ``cdaad5e`` said SIGNOFF PASS (29 groups,
+5 h 23 min on four cores), and revision B's top then passed its levels check.
 
 On top run 48 (run 47 with the clock ECO of three L1 port registers) the
 command ran in partial runs only. Revision A's top passed size, structure,

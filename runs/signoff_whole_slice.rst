@@ -102,6 +102,49 @@ run at ``36467bd`` was not repeated to show it. The top's levels check
 passed on this run at revision A (``signoff run signoff/nst_top.toml --only
 levels``, 28 s).
 
+Revision B's slice, whole run at cdaad5e
+----------------------------------------
+
+Revision B's slice (slice run 34 with its ECO, rebuilt by ``make`` on a new
+machine) ran whole at commit ``cdaad5e`` with patience 6, on four
+cores with ``--record``, and nothing else on the machine but one partial run
+of the top's frozen check of 45 s in its first minutes. The machine had
+52 GB of swap, of which about 1 GB was used. The first attempt stopped at
+once, since the patched testbench of revision B had not been built
+(``make revb-tb``). The second started at 18:04.
+
+==========================  ===================  =====================
+step                        revision A, 2593d30  revision B, cdaad5e
+==========================  ===================  =====================
+audits started              28 min in            43 min in
+other groups done           after 52 min         after 1 h 09 min
+audit of func at SS         3 h 00 min           4 h 12 min
+audit of shift at SS        3 h 24 min           4 h 39 min
+whole run                   3 h 53 min, PASS     5 h 23 min, PASS
+==========================  ===================  =====================
+
+The run ended::
+
+    PASS  exceptions   3 of 3 items passed, 19360 s
+    PASS  clocks       16 of 16 items passed, 19361 s
+    PASS  constrained  19 of 19 items passed, 19361 s
+    PASS  sdc          21 of 21 items passed, 19361 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS nst_slice_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The other 24 groups were lock, placement, size, structure, grid, design,
+frozen (7 changes within ``frozen.except``), lvs, equiv, crossings, rtl,
+coverage, power (41.15 mW), parasitics, electrical, slack (36 of 36, +27.9 ps
+of setup, +6.7 ps of hold), macros, corners, bench (16 of 16), ir, drc (3 of 3
+on 36 of 180 windows), routing (6 of 6), gatesim (24 of 24) and mutants (2 of
+2, with the waiter store's write stuck at 1 among the survivors). The audit
+found 12 exceptions over 1,466 of 42,372 timed endpoints, as in revision A.
+The audits took longer than in revision A's run (4 h 12 min against 3 h 00 min
+for func), with nothing but the run itself on the machine; the cause was not
+looked for. With this report in place, revision B's top (run 48) passed the
+levels check (``signoff run signoff/nst_top_revb.toml --only levels``, 37 s).
+The first levels run failed only on the pending row that it had made stale.
+
 Top, levels, power and IR drop at 2593d30
 -----------------------------------------
 
